@@ -1,0 +1,363 @@
+.. =============================================================================
+.. specification.rst    Slice specification and unit contracts
+.. =============================================================================
+
+=======================================
+Sestriere-JHD slice: specification
+=======================================
+
+1. Design
+=========
+
+The slice ``jhd_slice`` decodes the entropy-coded segments of baseline
+JPEG images into 8x8 blocks of 16-bit quantized coefficients in natural
+order, with DC restored. It runs on one clock, ``clk``, at 900 MHz
+(1.111 ns) in ASAP7 and is hardened flat as one level. The ports, packet
+formats and the behaviour seen at the ports are given in the interface
+document (Sestriere-JHD slice: interface). This document gives the units,
+their contracts, the memories, clocking and reset, and the floorplan.
+
+Decoding takes two passes over the same data. The skim unit finds every
+symbol boundary of the two open images, one context each, and records a
+checkpoint every ``interval`` MCUs (2 by default). ``LANES`` decode lanes
+then decode the subsegments between checkpoints in parallel and form the
+coefficients. The reorder unit returns each image's blocks in stream
+order.
+
+The bit-pointer recurrence is two cycles long, table read included, and
+cannot be deepened. The skim interleaves its two contexts cycle by cycle
+and so decodes one symbol a cycle in total. Each lane runs the same
+recurrence on one subsegment at one symbol every two cycles.
+
+2. Units
+========
+
+The units are one module each, instantiated by ``jhd_slice``. The plain
+wrappers are listed in section 5.
+
+.. table:: Units
+
+   ====================  ========================================================
+   Module                Contents
+   ====================  ========================================================
+   ``jhd_ingress``       input skid buffer, packet parser, room flags, ring
+                         writer with end offsets, table builder, table and
+                         layout broadcast
+   ``jhd_bank_array``    eight bank wrappers, per-bank arbiters, registered
+                         read crossbar, ring release and image close
+   ``jhd_skim``          two decode contexts, code registers of eight tables,
+                         skim table macro, checkpoint writer
+   ``jhd_dispatch``      two index wrappers, dispatch with one waiting
+                         subsegment per lane, dispatch order to the reorder
+   ``jhd_lane``          one decode context, code registers, lane table macro,
+                         coefficient forming, two block registers
+   ``jhd_reorder``       reorder wrappers, per-lane block queues, egress
+                         arbiter and output skid buffer
+   ====================  ========================================================
+
+Shared submodules of the skim and the lane (bit source, symbol decoder)
+are modules of their own, one a file.
+
+3. Positions and numbers
+========================
+
+Each ring keeps a byte count from reset, ``pos`` (20 bits, modulo
+2^20), of all bytes written into it. Word ``w`` of a ring is the 16 bytes
+from ``pos`` ``16w``, and word numbers are 16 bits (``pos[19:4]``), also
+modulo 2^16. Word ``w`` of ring ``r`` is stored in bank ``w[2:0]`` at row
+``{r, w[9:3]}``, so each ring holds 1024 words (16 KB), consecutive words
+in consecutive banks. Every image starts on a word boundary. Distances
+between positions are taken modulo 2^16 words, which is safe because no
+holder is ever more than 1024 words behind the write position.
+
+A ring's release pointer ``rel_word`` is the oldest word that a reader
+still needs. The ring writer may write word ``w`` only while
+``w - rel_word < 1024``.
+
+4. Unit contracts
+=================
+
+All signals below are synchronous to ``clk``. ``reset`` is active high
+and comes from the last stage of the reset tree. Handshakes follow
+valid and ready: a transfer happens on an edge where both are high, and
+valid, once high, holds its data until the transfer.
+
+4.1 Ingress to the bank array and the readers
+---------------------------------------------
+
+.. table:: Ring writer
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``bank_wr_valid``               1      write request
+   ``bank_wr_ring``                1      ring
+   ``bank_wr_word``                16     word number
+   ``bank_wr_data``                128    data, byte 0 in bits 7:0
+   ``bank_wr_ready``               1      from the bank array: accepted
+   ``ring_wr_word[r]``             16     words of ring r fully written
+   ``ring_end_valid[r]``           1      the image's final DATA has come
+   ``ring_end_pos[r]``             20     first byte position past its data
+   ``ring_discard[r]``             1      from the skim: its image needs no
+                                          more data (done or in error)
+   ==============================  =====  ===================================
+
+``ring_wr_word`` rises only after the word's write has been accepted, so
+a reader that requests word ``w < ring_wr_word`` always reads written
+data. ``ring_end_valid`` and ``ring_end_pos`` are valid from the cycle
+after the final packet's last word is counted in ``ring_wr_word`` until
+the image is released. While ``ring_discard[r]`` is high, DATA of ring r
+is taken from the port and dropped, and ``ring_end_pos`` is set to the
+position reached when the final packet arrives.
+
+.. table:: Table and layout broadcast
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``tbl_code_valid``              1      one-cycle strobe: load code regs
+   ``tbl_code_sel``                3      ``{ring, class, identifier}``
+   ``tbl_code``                    264    limits and offsets, section 4.2
+   ``tbl_sym_valid``               1      one-cycle strobe: write symbols
+   ``tbl_sym_addr``                8      ``{ring, class, identifier, word}``
+   ``tbl_sym_data``                64     symbol ``8*word + b`` in byte b
+   ``lay_valid``                   1      one-cycle strobe: image opens
+   ``lay_ring``                    1      ring
+   ``lay_blocks``                  4      blocks in an MCU, 1 to 10
+   ``lay_comp``                    20     component of block b in 2b+1:2b
+   ``lay_tables``                  8      component c: DC id in bit 2c+1,
+                                          AC id in bit 2c
+   ``lay_mcus``                    16     MCUs in the image, at least 1
+   ``lay_restart``                 16     restart interval, 0 for none
+   ``lay_interval``                8      checkpoint interval, 1 to 255
+   ``lay_error``                   1      bad table or bad LAYOUT
+   ``lay_start_pos``               20     position of the image's first byte
+   ==============================  =====  ===================================
+
+The broadcast has no ready. Every table macro port gives the symbol write
+priority over its own read in that cycle, and a decode context whose
+read is displaced repeats it. A bad LAYOUT is sent with ``lay_blocks`` 1,
+``lay_mcus`` as in the interface document and ``lay_error`` high.
+``tbl_code`` and symbol writes for a ring happen only while that ring
+has no open image, so they never change a table in use.
+
+4.2 Code registers and table words
+----------------------------------
+
+A table's code registers hold 16 limits and 16 offsets. ``limit[L]``
+(L = 1 to 16) has L bits and lies at bits ``L(L-1)/2 + L - 1`` to
+``L(L-1)/2`` of ``tbl_code``. It is the first code of length L plus the
+number of codes of that length, so the bits ``w[15:16-L]`` of a
+left-aligned 16-bit window hold a code of length L when L is the
+smallest length with ``w[15:16-L] < limit[L]``. ``offset[L]`` (8 bits)
+lies at bits ``136 + 8(L-1) + 7`` to ``136 + 8(L-1)``. It is the index of
+the first symbol of length L minus the first code of length L, modulo
+256, so the symbol's index is ``w[15:16-L] + offset[L]`` modulo 256. No
+L matching is a bad code. The symbol with index ``i`` lies in word
+``i/8`` of its table, byte ``i%8``. Each table macro (skim and every
+lane) holds all eight tables at address ``{ring, class, identifier,
+i[7:3]}``.
+
+4.3 Bank reads
+--------------
+
+The bank array has ``2 + LANES`` read ports: 0 and 1 for the skim's
+contexts (context r reads ring r), ``2 + n`` for lane n.
+
+.. table:: Read port i
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``rd_req_valid[i]``             1      request
+   ``rd_req_ring[i]``              1      ring
+   ``rd_req_word[i]``              16     word number
+   ``rd_req_ready[i]``             1      accepted
+   ``rd_rsp_valid[i]``             1      one-cycle strobe: data returned
+   ``rd_rsp_data[i]``              128    the word
+   ==============================  =====  ===================================
+
+Responses return in request order, at least three cycles after the edge
+that accepts the request. A reader has no ready for responses, so it
+keeps room for every request it has outstanding. A reader requests only
+words below ``ring_wr_word`` and not below ``rel_word`` of its ring.
+
+4.4 Holders, release and close
+------------------------------
+
+Every reader reports the oldest word that it will still read. The bank
+array takes, for each ring, the holder with the least distance above the
+current ``rel_word`` as the new ``rel_word``. With no holder on a ring,
+``rel_word`` follows ``ring_wr_word``.
+
+.. table:: Holders
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``skim_hold_valid[r]``          1      skim context r holds ring r
+   ``skim_hold_word[r]``           16     start word of its current
+                                          subsegment
+   ``disp_hold_valid[r]``          1      an undispatched checkpoint of ring r
+   ``disp_hold_word[r]``           16     its start word
+   ``lane_hold_valid[n][s]``       1      lane n, s = 0 current, 1 waiting
+   ``lane_hold_ring[n][s]``        1      its ring
+   ``lane_hold_word[n][s]``        16     its oldest word still to be read
+   ==============================  =====  ===================================
+
+A subsegment's start word is held without a gap as it passes from the
+skim (before its checkpoint is written) to the index (undispatched), to
+a lane's waiting slot and to the lane's current work. Each unit keeps its
+holder until the edge on which the next holder reports the word.
+
+An image is closed when ``ring_end_valid`` and ``ring_discard`` are both
+high on its ring (the skim is done with it), ``disp_done[r]`` says that
+every subsegment of the image has been dispatched, and no lane reports
+``lane_busy_ring`` on that ring. The bank array then pulses
+``img_close[r]`` for one cycle. The ingress, the skim and the dispatch
+free the ring on it, and ``rel_word`` jumps to ``ring_wr_word``.
+
+4.5 Skim to dispatch
+--------------------
+
+A checkpoint is written when the skim reaches the first MCU of each
+subsegment. The entry is the index macro's 64-bit word.
+
+.. table:: Checkpoint entry
+
+   ========  ======================================================
+   Bits      Field
+   ========  ======================================================
+   13:0      byte position in the ring (``pos[13:0]``) of the byte
+             holding the subsegment's first bit
+   16:14     bit within that byte, 0 is the most significant
+   17        stuffing state: the byte is a stuffed 0x00 to skip
+   61:18     DC predictors of components 0 to 3, 11 bits each
+   62        error tail: this and every later subsegment of the image
+             is emitted as error blocks
+   63        reserved, 0
+   ========  ======================================================
+
+.. table:: Checkpoint port
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``ckpt_valid``                  1      entry ready
+   ``ckpt_ring``                   1      ring
+   ``ckpt_entry``                  64     entry
+   ``ckpt_ready``                  1      index has room
+   ==============================  =====  ===================================
+
+With ``ckpt_ready`` low the skim context stalls (review item R12). After
+an error tail entry the skim writes no more entries for the image. The
+dispatcher rebuilds the 20-bit position from the previous entry, since
+two successive entries are less than 16 KB apart, and counts MCUs to give
+each lane its MCU count, its distance to the next restart marker and the
+marker's number.
+
+4.6 Dispatch to a lane and to the reorder
+-----------------------------------------
+
+.. table:: Subsegment descriptor (dispatch to lane n)
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``sub_valid[n]``                1      descriptor ready
+   ``sub_ready[n]``                1      the lane's waiting slot is free
+   ``sub_ring``                    1      ring
+   ``sub_pos``                     20     byte position of the first bit
+   ``sub_bit``                     3      bit within the byte
+   ``sub_stuff``                   1      stuffing state
+   ``sub_dc``                      44     DC predictors of components 0 to 3
+   ``sub_mcus``                    16     MCUs in the subsegment
+   ``sub_restart_left``            16     MCUs before the next marker, 0 none
+   ``sub_marker``                  3      number of the next marker
+   ``sub_error``                   1      emit every block as an error block
+   ``sub_last``                    1      the image's last subsegment
+   ``sub_first_block``             1      reserved, 0
+   ==============================  =====  ===================================
+
+``sub_restart_left`` counts the MCUs that the lane decodes before it
+must read marker ``sub_marker``. The lane counts the rest of the restart
+interval from ``lay_restart`` of its ring. The descriptor fields other
+than the valids are shared by all lanes.
+
+.. table:: Dispatch order (dispatch to reorder)
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``ord_valid``                   1      one-cycle strobe with a dispatch
+   ``ord_ring``                    1      ring
+   ``ord_lane``                    3      lane given the subsegment
+   ==============================  =====  ===================================
+
+4.7 Lane to reorder
+-------------------
+
+A block leaves a lane in two halves, beats 0 and 2 first, then beats 1
+and 3.
+
+.. table:: Block port of lane n
+
+   ==============================  =====  ===================================
+   Signal                          Width  Meaning
+   ==============================  =====  ===================================
+   ``blk_valid[n]``                1      half ready
+   ``blk_ready[n]``                1      accepted
+   ``blk_half``                    1      0: beats 0 and 2, 1: beats 1 and 3
+   ``blk_data``                    512    beat k+2 in 511:256, beat k in
+                                          255:0
+   ``blk_user``                    4      as ``m_axis_tuser``
+   ``blk_image_last``              1      the image's last block
+   ``blk_sub_last``                1      the subsegment's last block
+   ==============================  =====  ===================================
+
+``lane_busy_ring[n][r]`` is high while lane n has a subsegment of ring r
+current or waiting, or blocks of it not yet accepted by the reorder.
+
+5. Memories and wrappers
+========================
+
+The macros are the ASAP7 platform's fakeram views, each behind a wrapper
+of the same ports: ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
+``rdata``. A read returns its word after the next rising edge, for that
+cycle only, and a write replaces the whole word. ``rdata`` is undefined
+in a cycle after one with ``ce`` low, so every reader registers it at
+once.
+
+.. table:: Memories at LANES = 4
+
+   ======================  ======================  =====  =======================
+   Wrapper                 Macro                   Count  Use
+   ======================  ======================  =====  =======================
+   ``jhd_sram_256x128``    ``fakeram_256x128``     8      data banks
+   ``jhd_sram_256x64``     ``fakeram_256x64``      2      checkpoint index
+   ``jhd_sram_256x64``     ``fakeram_256x64``      1 + 4  table store
+   ``jhd_sram_64x256``     ``fakeram7_64x256``     2      reorder buffer
+   ======================  ======================  =====  =======================
+
+``jhd_clock_gate`` holds the ICG cell (``ICGx1_ASAP7_75t_R``, test enable
+on ``scan_en``), and ``jhd_reset_sync`` the reset synchronizer.
+
+6. Clocks, reset and modes
+==========================
+
+There is one clock domain. ``rst_n`` passes two synchronizer flip-flops
+and then a tree of two register stages: ``reset_first`` and, one copy
+per unit, ``reset``. Only control state is reset. The flip-flops behind
+``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are held in
+reset while ``reset_first`` or ``reset`` is high, so they fall with the
+first stage and rise only after the last. The latencies at the ports are
+given in the interface document, section 7.
+
+.. table:: Modes
+
+   ==========  ============  ==============  ===================================
+   Mode        Period        Case analysis   Purpose
+   ==========  ============  ==============  ===================================
+   ``func``    1.111 ns      scan_en = 0     function and at-speed capture
+   ``shift``   10.0 ns       scan_en = 1     scan shift at 100 MHz
+   ==========  ============  ==============  ===================================
