@@ -221,11 +221,19 @@ The decode errors are:
 
 - a code that matches no entry of the table in use,
 - an AC run that passes coefficient 63,
-- a coefficient size over 11 (DC) or 10 (AC),
+- a DC symbol over 11, or an AC symbol whose size (low four bits) is over
+  10,
 - a restart marker missing, out of sequence, or found where data is
   expected, and any other marker in the data,
 - a symbol whose bits reach past the end of the image's data,
 - a bad table on the ring before the LAYOUT, or a bad LAYOUT.
+
+An AC symbol of size 0 ends the block unless its run is 15 (ZRL), as in
+the decoding procedure of ITU-T T.81 (Annex F.2.2.2). A ZRL stands for 16
+zero coefficients, and one that would pass coefficient 63 is a run past
+63. An error in a marker, or a marker met where data is expected, is
+charged to the block whose symbol needs the bits at or after it. Where the
+marker ends a restart interval, that is the first block of the next MCU.
 
 The block in which an error is found, and every later block of the image,
 leave as zeros with ``m_axis_tuser[3]`` high. Blocks before it are exact.

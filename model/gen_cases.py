@@ -1,0 +1,769 @@
+# =============================================================================
+# gen_cases.py    Testbench cases from the encoder and the model
+# =============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import jhd_model as model
+import jpeg_encode as encode
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+class CrossCheckError(AssertionError):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Packets
+# -----------------------------------------------------------------------------
+
+def header_word(kind, ring, count, final=False, reserved=0):
+    return reserved | kind | (ring << 4) | (int(final) << 5) | (count << 16)
+
+
+def packet_beats(kind, ring, payload, final=False, count=None, last_keep=None,
+                 extra_beat=False, beats_kept=None, header_keep=0xFFFF, reserved=0):
+    """Header and payload beats. The keyword arguments make malformed packets."""
+    count = len(payload) if count is None else count
+    beats = [[header_word(kind, ring, count, final, reserved), header_keep, False]]
+    for start in range(0, len(payload), 16):
+        chunk = payload[start:start + 16]
+        keep = (1 << len(chunk)) - 1
+        # Lanes past the data carry 0xFF, which must never be read as data
+        chunk = chunk + b"\xff" * (16 - len(chunk)) if kind == model.KIND_DATA else chunk
+        tdata = int.from_bytes(chunk, "little")
+        beats.append([tdata, keep, False])
+    if last_keep is not None:
+        beats[-1][1] = last_keep
+    if extra_beat:
+        beats.append([0x5A5A5A5A, 0xFFFF, False])
+    if beats_kept is not None:
+        beats = beats[:1 + beats_kept]
+    beats[-1][2] = True
+    return [tuple(beat) for beat in beats]
+
+
+def table_payload(table_class, identifier, counts, symbols):
+    return bytes([(table_class << 4) | identifier]) + bytes(counts) + bytes(symbols)
+
+
+def layout_payload(layout, mcus, restart, blocks=None):
+    components = list(layout.components) + [0] * (10 - len(layout.components))
+    return bytes([len(layout.components) if blocks is None else blocks] + components
+                 + [layout.selector(component) for component in range(4)]
+                 + [mcus & 0xFF, mcus >> 8, restart & 0xFF, restart >> 8])
+
+
+class Expect:
+    """What the cross-check demands of one image."""
+
+    def __init__(self, image=None, error_block=None, blocks=0, components=None, note=""):
+        self.image = image
+        self.error_block = error_block
+        self.blocks = blocks
+        self.components = components
+        self.note = note
+
+
+class RingStream:
+    def __init__(self, ring):
+        self.ring = ring
+        self.beats = []
+        self.expects = []
+        self.data_beats = 0
+
+    def add(self, kind, payload, **options):
+        beats = packet_beats(kind, self.ring, payload, **options)
+        self.beats += beats
+        if kind == model.KIND_DATA:
+            self.data_beats += len(beats) - 1
+
+    def config(self, interval, **options):
+        self.add(model.KIND_CONFIG, bytes([interval]), **options)
+
+    def tables(self, tables, **options):
+        for (table_class, identifier), (counts, symbols) in sorted(tables.items()):
+            self.add(model.KIND_TABLE, table_payload(table_class, identifier, counts, symbols), **options)
+
+    def layout(self, payload, **options):
+        self.add(model.KIND_LAYOUT, payload, **options)
+
+    def data(self, data, chunks=(1024,), empty_final=False, malformed=None, reserved=0):
+        """DATA packets of the given sizes in turn, the rest in the final one.
+
+        malformed maps a packet number to packet_beats options, or to a
+        byte count for a packet that breaks the size rules.
+        """
+        malformed = malformed or {}
+        offset = 0
+        number = 0
+        while True:
+            size = chunks[number % len(chunks)]
+            bad = malformed.get(number)
+            options = dict(bad) if isinstance(bad, dict) else {}
+            options.setdefault("reserved", reserved)
+            left = len(data) - offset
+            final = left <= size and not (empty_final and left == size)
+            if isinstance(bad, int):
+                size = bad
+                final = False
+            take = min(size, left)
+            self.add(model.KIND_DATA, data[offset:offset + take], final=final, **options)
+            offset += take
+            number += 1
+            if final:
+                return
+            if offset == len(data) and empty_final:
+                self.add(model.KIND_DATA, b"", final=True, reserved=reserved)
+                return
+
+    def image(self, image, interval=None, send_tables=True, chunks=(1024,), empty_final=False,
+              malformed=None, error_block=None, note="", reserved=0):
+        if interval is not None:
+            self.config(interval, reserved=reserved)
+        if send_tables:
+            self.tables(image.tables, reserved=reserved)
+        self.layout(layout_payload(image.layout, image.mcus, image.restart), reserved=reserved)
+        self.data(image.data, chunks, empty_final, malformed, reserved)
+        error = image.error_block if error_block is None else error_block
+        self.expects.append(Expect(image, error, image.blocks_total(), image.components, note))
+
+    def error_image(self, layout, mcus, data=b"", blocks=None, note="", **layout_options):
+        """An image that must leave as error blocks only."""
+        payload = layout_payload(layout, mcus, 0, blocks)
+        if "count" in layout_options:
+            payload = payload[:layout_options.pop("count")]
+        self.layout(payload, **layout_options)
+        self.data(data)
+        per_mcu = len(layout.components) if blocks is None else 1
+        total = max(mcus, 1) * per_mcu
+        components = [layout.components[number % per_mcu] if blocks is None else 0 for number in range(total)]
+        self.expects.append(Expect(None, 0, total, components, note))
+
+
+# -----------------------------------------------------------------------------
+# Cross-check
+# -----------------------------------------------------------------------------
+
+def check_image(expect, result, where):
+    def fail(message):
+        raise CrossCheckError("%s (%s): %s" % (where, expect.note, message))
+
+    if len(result.blocks) != expect.blocks:
+        fail("%d blocks, expected %d" % (len(result.blocks), expect.blocks))
+    if result.error_block != expect.error_block:
+        fail("error at block %s (%s), expected %s" % (result.error_block, result.error_reason, expect.error_block))
+    if result.components != expect.components:
+        fail("components differ")
+    exact = expect.blocks if expect.error_block is None else expect.error_block
+    for number in range(exact):
+        if result.blocks[number] != expect.image.expected[number]:
+            fail("block %d differs from the encoder's coefficients" % number)
+    if expect.error_block is None and result.symbols != expect.image.symbols:
+        fail("symbols %s, encoder sent %s" % (result.symbols, expect.image.symbols))
+
+
+def check_case(name, streams, images):
+    for ring, stream in enumerate(streams):
+        if len(images[ring]) != len(stream.expects):
+            raise CrossCheckError("%s ring %d: %d images decoded, %d sent"
+                                  % (name, ring, len(images[ring]), len(stream.expects)))
+        for number, (expect, result) in enumerate(zip(stream.expects, images[ring])):
+            check_image(expect, result, "%s ring %d image %d" % (name, ring, number))
+
+
+# -----------------------------------------------------------------------------
+# Case files
+# -----------------------------------------------------------------------------
+
+def ingress_line(beat):
+    tdata, tkeep, tlast = beat
+    return "%037x" % ((int(tlast) << 144) | (tkeep << 128) | tdata)
+
+
+def egress_line(beat):
+    tdata, tuser, tlast = beat
+    return "%066x" % ((int(tlast) << 260) | (tuser << 256) | tdata)
+
+
+def write_lines(path, lines, width):
+    with open(path, "w") as handle:
+        for line in lines or ["0" * width]:
+            handle.write(line + "\n")
+
+
+def write_case(name, streams, summary):
+    images, egress = model.run_case([stream.beats for stream in streams])
+    check_case(name, streams, images)
+
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    for ring in range(2):
+        write_lines(os.path.join(folder, "ring%d.hex" % ring), [ingress_line(b) for b in streams[ring].beats], 37)
+        write_lines(os.path.join(folder, "out%d.hex" % ring), [egress_line(b) for b in egress[ring]], 66)
+
+    symbols = [sum(image.total_symbols() for image in images[ring]) for ring in range(2)]
+    blocks = sum(len(image.blocks) for ring in range(2) for image in images[ring])
+    meta = [len(streams[0].beats), len(streams[1].beats), len(egress[0]), len(egress[1]),
+            sum(symbols), len(images[0]) + len(images[1]),
+            streams[0].data_beats + streams[1].data_beats]
+    write_lines(os.path.join(folder, "meta.hex"), ["%08x" % value for value in meta], 8)
+
+    # Skim at one symbol a cycle for both rings, half that for one, four egress cycles a block
+    cycles = max(sum(symbols), 2 * max(symbols), 4 * blocks, meta[0] + meta[1])
+    summary.append((name, meta, blocks, cycles))
+    print("%-10s beats in %6d %6d  out %6d %6d  symbols %7d  images %3d  data beats %6d  cycles ~%d"
+          % (name, meta[0], meta[1], meta[2], meta[3], meta[4], meta[5], meta[6], cycles))
+    return images, egress
+
+
+# -----------------------------------------------------------------------------
+# Image helpers
+# -----------------------------------------------------------------------------
+
+def make_image(rng, layout, mcus, detail, restart=0, chroma=None, **options):
+    blocks = encode.synthetic_blocks(rng, layout, mcus, detail, chroma)
+    return encode.encode_image(layout, blocks, restart=restart, **options)
+
+
+def shared_tables(images_blocks):
+    """One set of tables for several images, from their joint statistics."""
+    frequencies = {}
+    for layout, blocks in images_blocks:
+        for number, block in enumerate(blocks):
+            component = layout.components[number % len(layout.components)]
+            for token in encode.block_tokens(block):
+                key = (token[0], layout.tables[component][token[0]])
+                frequencies.setdefault(key, {}).setdefault(token[1], 0)
+                frequencies[key][token[1]] += 1
+    return {key: encode.table_from_frequencies(value) for key, value in frequencies.items()}
+
+
+def find_image(rng, layout, detail, accept, mcu_range=(8, 24), tries=5000, **options):
+    """First synthetic image whose encoding passes accept()."""
+    for _ in range(tries):
+        image = make_image(rng, layout, rng.randint(*mcu_range), detail, **options)
+        if accept(image):
+            return image
+    raise RuntimeError("no image found for a data-end case")
+
+
+def safe_cut(data, position):
+    """Move a byte position off a stuffed pair."""
+    while data[position - 1] == 0xFF:
+        position += 1
+    return position
+
+
+def dc_token(block):
+    size, bits = encode.magnitude_bits(block.diff)
+    return (encode.DC, size, bits, size)
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def case_small(summary):
+    rng = random.Random(101)
+    streams = [RingStream(0), RingStream(1)]
+    streams[0].image(make_image(rng, encode.YUV420, 2, "medium"), note="4:2:0, 2 MCUs")
+    streams[1].image(make_image(rng, encode.GRAY, 5, "medium"), note="grayscale, 5 MCUs")
+    write_case("small", streams, summary)
+
+
+def case_layouts(summary):
+    rng = random.Random(202)
+    streams = [RingStream(0), RingStream(1)]
+    ring0, ring1 = streams
+
+    ring0.config(1, reserved=(0xABCD << 100) | 0xFFC0, header_keep=0x0000)
+    ring0.image(make_image(rng, encode.YUV420, 20, "medium", chroma="low"), chunks=(256, 512),
+                note="4:2:0, checkpoint 1")
+    ring0.image(make_image(rng, encode.YUV444, 30, "medium", restart=3, fill={1: 1, 4: 3}),
+                interval=2, chunks=(1024, 16), note="4:4:4, restart 3, checkpoint 2, fill bytes")
+    ring0.image(make_image(rng, encode.GRAY, 90, "low", restart=5), interval=3, empty_final=True,
+                chunks=(128,), note="grayscale, restart 5, checkpoint 3, markers wrap")
+    ring0.image(make_image(rng, encode.FOUR, 8, "medium", restart=3), interval=4,
+                note="10 blocks, 4 components, restart 3, checkpoint 4")
+    ring0.image(make_image(rng, encode.YUV420, 15, "high", restart=7), chunks=(64,),
+                note="4:2:0, restart 7, checkpoint 4 kept")
+
+    ring1.image(make_image(rng, encode.GRAY, 60, "medium"), reserved=(0x1234 << 64) | (0x3F << 27) | 0xCC,
+                note="grayscale, default checkpoint 2, reserved header bits set")
+    ring1.image(make_image(rng, encode.YUV420, 24, "medium", restart=4, fill={2: 2}, tail=b"\xff\xff\xd5"),
+                interval=3, note="4:2:0, restart 4, checkpoint 3, marker after the last MCU")
+    ring1.image(make_image(rng, encode.YUV444, 25, "high", restart=2), interval=4,
+                note="4:4:4, restart 2, checkpoint 4")
+    ring1.add(model.KIND_CONFIG, b"\x03\x03")
+    ring1.image(make_image(rng, encode.GRAY, 20, "medium", restart=1, padding_ones=False), interval=0,
+                chunks=(32,), note="grayscale, restart 1, zero padding, malformed CONFIG, then CONFIG 0")
+    ring1.image(make_image(rng, encode.YUV420, 18, "medium", restart=3), interval=2,
+                note="4:2:0, restart 3, checkpoint 2")
+    write_case("layouts", streams, summary)
+
+
+def data_end_images(rng):
+    """Images whose data end lies within 16 bits of the last symbol's end."""
+    # A last coefficient of 1023 ends the bits with ten ones, so the last byte is 0xFF
+    blocks = encode.synthetic_blocks(rng, encode.GRAY, 14, "medium")
+    blocks[-1].ac[-1] = 1023
+    stuffed_end = encode.encode_image(encode.GRAY, blocks)
+    assert stuffed_end.data[-2:] == b"\xff\x00"
+
+    def word_end(padding):
+        return lambda image: len(image.data) % 16 == 0 and image.padding_bits == padding
+
+    return [
+        ("data end on a word boundary, no padding",
+         find_image(rng, encode.GRAY, "medium", word_end(0)), {"empty_final": True, "chunks": (64,)}),
+        ("data end on a word boundary, 7 padding bits",
+         find_image(rng, encode.GRAY, "medium", word_end(7)), {"chunks": (128,)}),
+        ("data end one byte before a word boundary, no padding",
+         find_image(rng, encode.YUV444, "medium", lambda i: len(i.data) % 16 == 15 and i.padding_bits == 0,
+                    mcu_range=(3, 8)), {"chunks": (32,)}),
+        ("data end one byte after a word boundary",
+         find_image(rng, encode.GRAY, "medium", lambda i: len(i.data) % 16 == 1 and i.padding_bits == 3), {}),
+        ("one byte after the padding, data end on a word boundary",
+         find_image(rng, encode.GRAY, "medium", word_end(2), tail=b"\x3c"), {"chunks": (16,)}),
+        ("data ends with a stuffed 0xFF", stuffed_end, {}),
+    ]
+
+
+def case_errors(summary):
+    rng = random.Random(303)
+    streams = [RingStream(0), RingStream(1)]
+    ring0, ring1 = streams
+    ends = data_end_images(rng)
+
+    # Ring 0
+    ring0.image(make_image(rng, encode.YUV420, 12, "medium"), note="good")
+
+    blocks = encode.synthetic_blocks(rng, encode.YUV444, 16, "medium")
+    overrides = {20: [dc_token(blocks[20]), (encode.RAW, None, 0xFFFF, 16)]}
+    ring0.image(encode.encode_image(encode.YUV444, blocks, overrides=overrides, errors=[20]),
+                note="bad code in block 20")
+
+    ring0.image(make_image(rng, encode.GRAY, 30, "medium"), note="good")
+
+    blocks = encode.synthetic_blocks(rng, encode.GRAY, 30, "medium")
+    overrides = {17: [dc_token(blocks[17])] + [(encode.AC, 0xF0, 0, 0)] * 3 + [(encode.AC, 0xF1, 1, 1)]}
+    ring0.image(encode.encode_image(encode.GRAY, blocks, overrides=overrides, errors=[17]),
+                note="AC run to coefficient 64 in block 17")
+
+    blocks = encode.synthetic_blocks(rng, encode.YUV420, 8, "medium")
+    overrides = {13: [(encode.DC, 12, 0x5A5, 12)]}
+    ring0.image(encode.encode_image(encode.YUV420, blocks, overrides=overrides, errors=[13]),
+                note="DC size 12 in block 13")
+
+    ring0.image(make_image(rng, encode.YUV444, 10, "medium", restart=2), note="good, restart 2")
+
+    image = make_image(rng, encode.GRAY, 40, "medium", restart=3, markers={1: b""})
+    ring0.image(image, interval=2, error_block=6, note="RST1 missing before MCU 6")
+
+    image = make_image(rng, encode.YUV420, 18, "medium", restart=3, markers={2: b"\xff\xd5"})
+    ring0.image(image, interval=2, error_block=9 * 6,
+                note="RST5 in place of RST2 inside subsegment MCUs 8-9")
+
+    ring0.image(make_image(rng, encode.GRAY, 20, "medium"), interval=2, note="good")
+
+    image = make_image(rng, encode.YUV420, 20, "medium")
+    image.data += bytes(rng.randrange(256) for _ in range(20 * 1024))
+    ring0.image(image, note="20 KB of surplus data after the last MCU")
+
+    for note, image, options in ends[0::2]:
+        ring0.image(image, note=note, **options)
+
+    image = make_image(rng, encode.GRAY, 40, "medium")
+    cut = safe_cut(image.data, len(image.data) // 2)
+    error = encode.block_error_at_byte(image, cut)
+    image.data = image.data[:cut] + b"\xff\xd3" + image.data[cut:]
+    ring0.image(image, error_block=error, note="RST3 inside the data, no restart interval")
+
+    image = make_image(rng, encode.YUV420, 30, "high")
+    error = encode.block_error_at_byte(image, 1024)
+    ring0.image(image, malformed={1: 1040}, error_block=error,
+                note="DATA of 1040 bytes ends the data at byte 1024")
+
+    ring0.image(make_image(rng, encode.YUV444, 12, "medium"), note="good")
+
+    # Ring 1
+    ring1.image(make_image(rng, encode.GRAY, 25, "medium"), note="good")
+
+    blocks = encode.synthetic_blocks(rng, encode.YUV444, 12, "medium")
+    overrides = {7: [dc_token(blocks[7]), (encode.AC, 0x0B, 0x3FF, 11)]}
+    ring1.image(encode.encode_image(encode.YUV444, blocks, overrides=overrides, errors=[7]),
+                note="AC size 11 in block 7")
+
+    blocks = encode.synthetic_blocks(rng, encode.GRAY, 20, "medium")
+    overrides = {}
+    for number, symbol in ((3, 0x30), (9, 0x10), (14, 0xE0)):
+        tokens = encode.block_tokens(blocks[number])
+        if tokens[-1][1] == 0x00:
+            overrides[number] = tokens[:-1] + [(encode.AC, symbol, 0, 0)]
+    ring1.image(encode.encode_image(encode.GRAY, blocks, overrides=overrides),
+                note="size-0 AC symbols 0x30, 0x10, 0xE0 end their blocks")
+
+    blocks = encode.synthetic_blocks(rng, encode.GRAY, 20, "medium")
+    overrides = {11: [dc_token(blocks[11])] + [(encode.AC, 0xF0, 0, 0)] * 4}
+    ring1.image(encode.encode_image(encode.GRAY, blocks, overrides=overrides, errors=[11]),
+                note="ZRL past coefficient 63 in block 11")
+
+    image = make_image(rng, encode.YUV420, 10, "medium")
+    cut = safe_cut(image.data, 2 * len(image.data) // 5)
+    error = encode.block_error_at_byte(image, cut)
+    image.data = image.data[:cut] + b"\xff\xc4" + image.data[cut:]
+    ring1.image(image, error_block=error, note="DHT marker inside the data")
+
+    image = make_image(rng, encode.YUV444, 20, "medium")
+    cut = safe_cut(image.data, len(image.data) - 25)
+    error = encode.block_error_at_byte(image, cut)
+    image.data = image.data[:cut]
+    ring1.image(image, error_block=error, note="data ends 25 bytes early")
+
+    image = make_image(rng, encode.GRAY, 150, "medium")
+    error = encode.block_error_at_byte(image, 512)
+    ring1.image(image, chunks=(256,), malformed={2: 100}, error_block=error,
+                note="non-final DATA of 100 bytes ends the data at byte 512")
+
+    image = make_image(rng, encode.GRAY, 80, "medium")
+    error = encode.block_error_at_byte(image, 256)
+    ring1.image(image, chunks=(256,), malformed={1: {"beats_kept": 3}}, error_block=error,
+                note="DATA with tlast early ends the data at byte 256")
+
+    for note, image, options in ends[1::2]:
+        ring1.image(image, note=note, **options)
+
+    image = make_image(rng, encode.GRAY, 50, "medium", restart=4)
+    image.data += bytes(rng.randrange(256) for _ in range(18 * 1024))
+    ring1.image(image, chunks=(512,), note="18 KB of surplus data after the last MCU")
+
+    ring1.image(make_image(rng, encode.YUV420, 6, "medium"), note="good")
+    write_case("errors", streams, summary)
+
+
+def bad_table_sequence(stream, rng):
+    """Bad TABLE and LAYOUT packets, each with good images around it."""
+    gray = encode.GRAY
+    yuv = encode.YUV444
+    shared = encode.Layout("4:4:4 on AC 0", [0, 1, 2], {0: (0, 0), 1: (1, 0), 2: (1, 0)})
+
+    def good(layout, mcus, note="good"):
+        stream.image(make_image(rng, layout, mcus, "medium"), note=note)
+
+    def flagged(note, layout=gray, mcus=5):
+        image = make_image(rng, layout, mcus, "medium")
+        stream.layout(layout_payload(layout, mcus, 0))
+        stream.data(image.data)
+        stream.expects.append(Expect(None, 0, image.blocks_total(), image.components, note))
+
+    def bad_table(table_class, identifier, counts, symbols=None, **options):
+        symbols = list(range(sum(counts))) if symbols is None else symbols
+        payload = table_payload(table_class, identifier, counts, [symbol & 0xFF for symbol in symbols])
+        stream.add(model.KIND_TABLE, payload, **options)
+
+    def reused(count, layout, mcus):
+        """Images sharing one table set, for sending it once and reusing it."""
+        blocks = [encode.synthetic_blocks(rng, layout, mcus, "medium") for _ in range(count)]
+        tables = shared_tables([(layout, each) for each in blocks])
+        return [encode.encode_image(layout, each, tables=tables) for each in blocks]
+
+    # Bad tables of class and identifier 0 or 1
+    good(gray, 10)
+    bad_table(0, 0, [0, 0, 2, 11] + [0] * 12)
+    flagged("DC table of 13 codes")
+    good(gray, 8)
+    bad_table(1, 0, [0] * 7 + [100, 63] + [0] * 7)
+    flagged("AC table of 163 codes", yuv, 3)
+    good(yuv, 6)
+    bad_table(0, 1, [0, 5] + [0] * 14)
+    flagged("DC table over-fills the code space", yuv, 2)
+    bad_table(1, 1, [1, 1, 2] + [0] * 13)
+    flagged("AC table with an all-ones code", yuv, 2)
+
+    # Tables that a bad packet must leave alone
+    images = reused(4, shared, 6)
+    stream.image(images[0], note="good, tables for reuse")
+    bad_table(2, 0, [0, 1, 1] + [0] * 13)
+    flagged("table class 2")
+    stream.image(images[1], send_tables=False, note="good, tables kept past a bad class")
+    bad_table(1, 3, [0, 1, 1] + [0] * 13)
+    flagged("table identifier 3")
+    stream.image(images[2], send_tables=False, note="good, tables kept past a bad identifier")
+    bad_table(1, 1, [0] * 14 + [45, 255])
+    flagged("AC 1 table of 300 codes", yuv, 2)
+    stream.image(images[3], send_tables=False, note="good, DC 0, DC 1 and AC 0 kept past 300 codes")
+
+    # Malformed TABLE packets
+    counts = [0, 1, 2, 3] + [0] * 12
+    bad_table(0, 0, counts, beats_kept=1)
+    flagged("TABLE with tlast one beat early")
+    bad_table(0, 0, counts, extra_beat=True)
+    flagged("TABLE with tlast one beat late")
+    bad_table(0, 0, counts, last_keep=0x00FF)
+    flagged("TABLE with tkeep disagreeing with the count")
+    bad_table(1, 0, [0, 2, 1] + [0] * 13, symbols=[0, 1, 0x11, 0x21, 0x31, 0x41])
+    flagged("TABLE with 3 bytes more than its codes")
+
+    # Bad LAYOUT packets
+    images = reused(2, gray, 9)
+    stream.image(images[0], note="good, tables for reuse")
+    stream.error_image(gray, 7, note="LAYOUT count 18", count=18)
+    stream.error_image(gray, 6, note="LAYOUT tkeep disagreeing with the count", last_keep=0x00FF)
+    stream.error_image(gray, 5, note="LAYOUT with tlast one beat late", extra_beat=True)
+    stream.error_image(gray, 4, blocks=0, note="LAYOUT of 0 blocks")
+    stream.error_image(yuv, 3, blocks=11, note="LAYOUT of 11 blocks")
+    stream.error_image(gray, 0, note="LAYOUT of 0 MCUs")
+    stream.image(images[1], send_tables=False, note="good, tables kept past the bad LAYOUTs")
+
+
+def case_bad_tables(summary):
+    rng = random.Random(404)
+    streams = [RingStream(0), RingStream(1)]
+    large = [make_image(rng, encode.YUV420, 420, "medium", chroma="low") for _ in range(2)]
+    bad_table_sequence(streams[0], rng)
+    streams[0].image(large[0], note="large image while ring 1 takes bad packets")
+    streams[1].image(large[1], note="large image while ring 0 takes bad packets")
+    bad_table_sequence(streams[1], rng)
+    write_case("bad_tables", streams, summary)
+
+
+def case_dc_walk(summary):
+    rng = random.Random(505)
+    diffs = [1000, 500, 100, 1000, -300, 900, -2047, 2047, 1000, 500, 700, -1500]
+    while len(diffs) < 96:
+        diffs.append(rng.choice((-1, 1)) * rng.randint(400, 2047))
+    blocks = []
+    for diff in diffs:
+        block = encode.synthetic_block(rng, "low")
+        block.diff = diff
+        blocks.append(block)
+    image = encode.encode_image(encode.GRAY, blocks)
+
+    streams = [RingStream(0), RingStream(1)]
+    for ring, order in ((0, (2, 4)), (1, (4, 2))):
+        for interval in order:
+            streams[ring].image(image, interval=interval, note="DC walk, checkpoint %d" % interval)
+    images, egress = write_case("dc_walk", streams, summary)
+    if [image.interval for image in images[0] + images[1]] != [2, 4, 4, 2]:
+        raise CrossCheckError("dc_walk: CONFIG intervals not taken")
+
+    first = [beat[0] for beat in egress[0][:len(egress[0]) // 2]]
+    for ring in range(2):
+        for half in range(2):
+            part = egress[ring][half * len(first):(half + 1) * len(first)]
+            if [beat[0] for beat in part] != first:
+                raise CrossCheckError("dc_walk: output depends on the checkpoint interval")
+    if image.expected[1][0] != -548:
+        raise CrossCheckError("dc_walk: block 1 DC is %d, expected -548" % image.expected[1][0])
+
+
+def case_bits(summary):
+    rng = random.Random(606)
+    streams = [RingStream(0), RingStream(1)]
+    low = make_image(rng, encode.GRAY, 7200, "low")
+    high = make_image(rng, encode.YUV444, 110, "extreme")
+    streams[0].image(low, note="low detail, %.1f bits a symbol" % (8.0 * len(low.data) / low.total_symbols()))
+    streams[1].image(high, note="high detail, %.1f bits a symbol" % (8.0 * len(high.data) / high.total_symbols()))
+    for image in (low, high):
+        if len(image.data) <= 16 * 1024:
+            raise CrossCheckError("bits: image of %d bytes is not larger than a ring" % len(image.data))
+    write_case("bits", streams, summary)
+
+
+def case_stall(summary):
+    rng = random.Random(707)
+    streams = [RingStream(0), RingStream(1)]
+    for ring, mcus, restart in ((0, 700, 0), (1, 650, 4)):
+        blocks = [encode.synthetic_block(rng, rng.choice(("flat", "dc"))) for _ in range(mcus)]
+        streams[ring].image(encode.encode_image(encode.GRAY, blocks, restart=restart), interval=1,
+                            note="%d tiny MCUs, checkpoint 1, restart %d" % (mcus, restart))
+    write_case("stall", streams, summary)
+
+
+def case_workload(summary):
+    rng = random.Random(808)
+    gray = make_image(rng, encode.GRAY, 7400, "low")
+    yuv444 = make_image(rng, encode.YUV444, 1500, "medium", chroma="low")
+    yuv420_high = make_image(rng, encode.YUV420, 300, "high", chroma="medium")
+    yuv420 = make_image(rng, encode.YUV420, 823, "medium", restart=8, chroma="low")
+
+    streams = [RingStream(0), RingStream(1)]
+    streams[0].image(gray, note="low-detail grayscale")
+    streams[0].image(yuv444, note="4:4:4")
+    streams[1].image(yuv420_high, note="4:2:0, high detail")
+    streams[1].image(yuv420, note="4:2:0, restart 8")
+    for image in (gray, yuv444, yuv420_high, yuv420):
+        if len(image.data) <= 16 * 1024:
+            raise CrossCheckError("workload: image of %d bytes is not larger than a ring" % len(image.data))
+        print("  %-14s %6d bytes %7d symbols %5.2f symbols a block"
+              % (image.layout.name, len(image.data), image.total_symbols(),
+                 image.total_symbols() / image.blocks_total()))
+    write_case("workload", streams, summary)
+
+
+# -----------------------------------------------------------------------------
+# README
+# -----------------------------------------------------------------------------
+
+README_HEAD = """\
+.. =============================================================================
+.. README.rst    Generated testbench cases
+.. =============================================================================
+
+==========================
+Testbench cases
+==========================
+
+This folder is generated by model/gen_cases.py, with the command
+``python3 model/gen_cases.py`` from the top of the repository. The
+generator encodes synthetic images with its own baseline JPEG Huffman
+encoder, decodes the packet streams with the reference model and fails
+unless the model's blocks equal the encoder's coefficients for every
+image without an error, and unless the model finds each injected error in
+the block where it was placed. The seeds are fixed, so a run reproduces
+every file.
+
+1. File format
+==============
+
+Each case folder holds the files below. Every line is one beat or one
+number in hexadecimal. A ring without traffic has one line of zeros and a
+count of 0.
+
+.. table:: Case files
+
+   ==============  ============================================================
+   File            Contents
+   ==============  ============================================================
+   ``ring0.hex``   ring 0 ingress beats in send order, 37 digits:
+                   bit 144 ``tlast``, 143:128 ``tkeep``, 127:0 ``tdata``
+   ``ring1.hex``   ring 1 ingress beats, as ``ring0.hex``
+   ``out0.hex``    ring 0 egress beats in order, 66 digits: bit 260
+                   ``tlast``, 259:256 ``tuser``, 255:0 ``tdata``
+   ``out1.hex``    ring 1 egress beats, as ``out0.hex``
+   ``meta.hex``    32-bit counts: ring 0 beats, ring 1 beats, out 0 beats,
+                   out 1 beats, Huffman symbols, images, DATA payload beats
+   ==============  ============================================================
+
+Packets end at ``tlast`` and never mix rings. The testbench interleaves
+the two rings packet by packet under ``s_axis_room``. Payload lanes past
+the count of a DATA packet carry 0xFF with ``tkeep`` low. Symbols are
+counted up to the first error of an image.
+
+2. Cases
+========
+
+The table below gives what each case covers and the review findings that
+it serves.
+
+.. table:: Coverage
+
+   ==============  ============================================================  ========
+   Case            Contents                                                      Findings
+   ==============  ============================================================  ========
+   ``small``       one short image a ring (4:2:0 of 2 MCUs, grayscale of 5),     R2, R8
+                   for the reset runs and quick checks
+   ``layouts``     4:2:0, 4:4:4, grayscale and a 10-block MCU of four            none
+                   components on both rings, checkpoint intervals 1 to 4 by
+                   CONFIG (also CONFIG 0 and a malformed CONFIG), restart
+                   intervals 1, 2, 3 (checkpoint 2), 4 and 5 (checkpoint 3)
+                   and 7, marker numbers past 7, fill bytes before markers,
+                   zero padding bits, a marker after the last MCU, DATA sizes
+                   of 16 to 1024 bytes, an empty final DATA, reserved header
+                   bits set
+   ``errors``      one image per decode error with good images around them:      R4
+                   bad code, AC run and ZRL past 63, DC size 12, AC size 11,
+                   missing RST, RST5 for RST2 inside a subsegment (restart 3,
+                   checkpoint 2), RST3 and DHT markers in the data, data 25
+                   bytes short, malformed DATA (100-byte non-final, 1040
+                   bytes, tlast early), 20 KB and 18 KB of surplus data after
+                   the last MCU, and three images a ring whose data end lies
+                   within 16 bits of the last symbol (legal); also AC
+                   symbols of size 0 other than EOB and ZRL (legal, each
+                   ends its block)
+   ``bad_tables``  DC of 13 codes, AC of 163 and of 300, over-filled code        R5
+                   space, all-ones code, class 2, identifier 3, TABLE with
+                   tlast early or late, tkeep or count wrong, LAYOUT with
+                   count, tkeep or tlast wrong, 0 or 11 blocks, 0 MCUs; each
+                   ring takes them while the other decodes a large 4:2:0
+                   image, and good images reuse tables that a bad packet must
+                   not touch
+   ``dc_walk``     grayscale DC differences of +1000 then +500 and other wraps   R7
+                   of 11 bits at checkpoint boundaries, sent at checkpoint
+                   intervals 2 and 4 on each ring, with equal outputs
+   ``bits``        a low-detail grayscale and a high-detail 4:4:4 image, each    R1
+                   larger than a ring
+   ``stall``       700 and 650 grayscale MCUs of a DC and an EOB symbol at       R3, R12
+                   checkpoint interval 1, restart 4 on ring 1, so that the
+                   index fills when the egress is held
+   ``workload``    four images larger than a ring, split evenly between the      R1, R3,
+                   rings by symbol count: low-detail grayscale and 4:4:4 on      R9
+                   ring 0, two 4:2:0 (one with restart 8) on ring 1, at least
+                   five symbols a block on average
+   ==============  ============================================================  ========
+
+The cases for the surplus data and for the wrong marker inside a
+subsegment are both in ``errors``.
+
+3. Sizes
+========
+
+The sizes of the generated cases are listed below. The cycle estimate is
+the largest of the symbol count at one symbol a cycle, twice the larger
+ring's symbol count, four cycles a block and the ingress beats.
+
+.. table:: Case sizes
+
+   ==============  ========  ========  ========  ========  =========  ======  ==========
+   Case            Ring 0    Ring 1    Out 0     Out 1     Symbols    Images  Cycles
+   ==============  ========  ========  ========  ========  =========  ======  ==========
+"""
+
+README_TAIL = """\
+   ==============  ========  ========  ========  ========  =========  ======  ==========
+"""
+
+
+def write_readme(summary):
+    rows = ""
+    for name, meta, _, cycles in summary:
+        rows += "   %-14s  %8d  %8d  %8d  %8d  %9d  %6d  %10d\n" % (
+            "``%s``" % name, meta[0], meta[1], meta[2], meta[3], meta[4], meta[5], cycles)
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write(README_HEAD + rows + README_TAIL)
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+CASE_FUNCTIONS = [
+    ("small", case_small),
+    ("layouts", case_layouts),
+    ("errors", case_errors),
+    ("bad_tables", case_bad_tables),
+    ("dc_walk", case_dc_walk),
+    ("bits", case_bits),
+    ("stall", case_stall),
+    ("workload", case_workload),
+]
+
+
+def main(names):
+    summary = []
+    for name, function in CASE_FUNCTIONS:
+        if not names or name in names:
+            function(summary)
+    if not names:
+        write_readme(summary)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
