@@ -180,8 +180,9 @@ or has no open image at all. A DATA header claims ``ceil(count / 16)``
 words. The bit is low from the header of an image's final DATA packet until
 that image is released. A header or beat accepted on edge ``t`` is counted
 in ``s_axis_room`` from the output that follows edge ``t + 2``. A source
-therefore decides on a new ring ``r`` packet from ``s_axis_room`` sampled
-at least two edges after it sent the previous ring ``r`` header. Packets
+therefore decides on a new ring ``r`` packet only from ``s_axis_room``
+sampled on edge ``t + 3`` or later, where ``t`` is the edge that took the
+previous ring ``r`` header. Packets
 for the other ring may go meanwhile. A source that keeps this rule never
 sees a DATA packet wait for ring space, and its TABLE, LAYOUT and CONFIG
 packets never wait (section 3.2).
