@@ -1,0 +1,76 @@
+# ==============================================================================
+# Makefile    Build, simulation, flow and sign-off targets of the slice
+# ==============================================================================
+
+SHELL      := /bin/bash
+BUILD      := build
+PYTHON     ?= python3
+THREADS    ?= 4
+
+RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MODEL_FILES = $(wildcard tb/models/*.v)
+BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: all help cases model-test lint sim sim-% signoff-function ci signoff clean
+
+all: sim
+
+help:
+	@echo "cases            regenerate tests/cases from the reference model"
+	@echo "model-test       self-test of the reference model"
+	@echo "lint             lint the RTL"
+	@echo "sim              build the bench and run every bench run"
+	@echo "sim-NAME         run +test=NAME only"
+	@echo "signoff-function sign-off groups lock, design and bench"
+	@echo "ci               everything that CI runs"
+	@echo "signoff          the whole sign-off from a clean checkout"
+
+# ------------------------------------------------------------------------------
+# Model and cases
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# ------------------------------------------------------------------------------
+# RTL simulation
+# ------------------------------------------------------------------------------
+
+SIM_DIR := $(BUILD)/sim
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module jhd_slice $(MODEL_FILES) $(RTL_FILES)
+
+$(SIM_DIR)/Vjhd_slice_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module jhd_slice_tb \
+	  -Mdir $(SIM_DIR)/obj -o ../Vjhd_slice_tb $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) >$(SIM_DIR)/build.log 2>&1 \
+	  || (tail -30 $(SIM_DIR)/build.log; exit 1)
+
+sim: $(SIM_DIR)/Vjhd_slice_tb
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -c 'A-Za-z0-9_=\n' '_').log; \
+	  timeout 300 $(SIM_DIR)/Vjhd_slice_tb $$args +period_ns=1.111 >$$log 2>&1; \
+	  last=$$(grep -v "^- " $$log | tail -1); echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+sim-%: $(SIM_DIR)/Vjhd_slice_tb
+	$(SIM_DIR)/Vjhd_slice_tb +test=$* +period_ns=1.111
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff-function:
+	signoff run signoff/jhd_slice.toml --only lock,design,bench
+
+-include tools/flow.mk
+
+clean:
+	rm -rf $(SIM_DIR)
