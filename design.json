@@ -55,7 +55,8 @@
       "+test=reset",
       "+test=room",
       "+test=small +gap_pct=50 +ready_pct=25 +mix=random +seed=6"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/jhd_model.py",

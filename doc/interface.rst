@@ -89,7 +89,8 @@ two rings' packets interleave freely at packet boundaries. TABLE, LAYOUT
 and CONFIG packets for ring ``r`` are taken only while ring ``r`` has no
 open image. An image is open from its LAYOUT until it is released
 (section 6). Such a packet that arrives while its ring's image is open
-waits at the port, and so stalls both rings. The source must avoid that by
+waits. Its header and at most five further beats are taken into the input
+buffer, and the port then stalls both rings until that image is released. The source must avoid that by
 following ``s_axis_room`` (section 3.7).
 
 3.3 TABLE
@@ -171,14 +172,15 @@ is not a multiple of 16, is malformed.
 ------------------
 
 ``s_axis_tready`` is low during reset and while the port waits (section
-3.2). It may fall at other times for a few cycles while a bank write waits
-for its turn.
+3.2). It may fall at other times for at most 64 cycles while a bank write
+or the table builder waits for its turn.
 
 Bit ``r`` of ``s_axis_room`` is high while ring ``r`` has an open image
 and at least 65 words of free space that no started packet has claimed,
 or has no open image at all. A DATA header claims ``ceil(count / 16)``
 words. The bit is low from the header of an image's final DATA packet until
-that image is released. A header or beat accepted on edge ``t`` is counted
+that image is released, and rises within 64 cycles after the image's last
+block has left the egress. A header or beat accepted on edge ``t`` is counted
 in ``s_axis_room`` from the output that follows edge ``t + 2``. A source
 therefore decides on a new ring ``r`` packet only from ``s_axis_room``
 sampled on edge ``t + 3`` or later, where ``t`` is the edge that took the
@@ -207,6 +209,9 @@ every restart marker.
    2:1     component of the block
    3       decode error: the block is zeros and the image is in error
    ======  ==========================================================
+
+An error block carries the component that the LAYOUT gives its place in
+the MCU, and component 0 for a bad LAYOUT.
 
 ``m_axis_tuser`` and ``m_axis_tlast`` are equal on the four beats of a
 block, except that ``m_axis_tlast`` is high only on the fourth beat of the
@@ -278,8 +283,8 @@ registered tree of two stages. The clock must run during reset. With
 ``s_axis_room`` and ``m_axis_tvalid`` are low from the output after edge
 ``E+3``, and all control state is reset on edge ``E+4``. With ``rst_n``
 first sampled high on edge ``E``, the units leave reset on edge ``E+4``,
-``s_axis_tready`` can first be high after edge ``E+4``, and the first
-ingress beat can be accepted on edge ``E+5``. ``s_axis_room`` reads 0
+``s_axis_tready`` is high from the output after edge ``E+4``, and an
+ingress beat held valid through the release is accepted on edge ``E+5``. ``s_axis_room`` reads 0
 during reset and 3 after it.
 
 A reset ends every open image. Blocks and packets in flight are lost, the
