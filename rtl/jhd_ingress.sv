@@ -540,10 +540,10 @@ module jhd_ingress (
       ring_wr_word   <= 32'd0;
       ring_end_valid <= 2'b00;
     end else begin
-      if (commit_apply) begin
-        ring_wr_word[16*commit_ring +: 16] <= commit_word;
-      end
       for (int r = 0; r < 2; r++) begin
+        if (commit_apply && commit_ring == 1'(r)) begin
+          ring_wr_word[16*r +: 16] <= commit_word;
+        end
         if (img_close[r]) begin
           ring_end_valid[r] <= 1'b0;
         end else if (end_set && end_set_ring == 1'(r)) begin
@@ -554,8 +554,10 @@ module jhd_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (end_set) begin
-      ring_end_pos[20*end_set_ring +: 20] <= end_set_pos;
+    for (int r = 0; r < 2; r++) begin
+      if (end_set && end_set_ring == 1'(r)) begin
+        ring_end_pos[20*r +: 20] <= end_set_pos;
+      end
     end
   end
 

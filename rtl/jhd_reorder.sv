@@ -521,16 +521,28 @@ module jhd_reorder #(
     end
   end
 
+  // Sideband is reset with tvalid so that no control output is unknown
+  always_ff @(posedge clk) begin
+    if (output_reset) begin
+      m_axis_tuser <= 4'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (output_load) begin
+      if (from_store) begin
+        m_axis_tuser <= store_user[beat_next[0]];
+        m_axis_tlast <= beat_next == 2'd3 && store_last;
+      end else begin
+        m_axis_tuser <= arrive_user;
+        m_axis_tlast <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_load) begin
       if (from_store) begin
         m_axis_tdata <= store_beat[beat_next];
-        m_axis_tuser <= store_user[beat_next[0]];
-        m_axis_tlast <= beat_next == 2'd3 && store_last;
       end else begin
         m_axis_tdata <= low_rdata;
-        m_axis_tuser <= arrive_user;
-        m_axis_tlast <= 1'b0;
       end
     end
   end
