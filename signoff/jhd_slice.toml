@@ -6,9 +6,9 @@ include = "signoff/jhd_slice.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/jhd_slice/synth/jhd_slice.v"
-def   = "build/jhd_slice/final/jhd_slice.def"
-gds   = "build/jhd_slice/final/jhd_slice.gds"
+synth = "build/flow/synth/jhd_slice.v"
+def   = "build/flow/results/asap7/jhd_slice/base/6_final.def"
+gds   = "build/flow/results/asap7/jhd_slice/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -53,3 +53,60 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "outside reset pin, two-stage synchronizer then a registered tree"
+
+# ------------------------------------------------------------------------------
+# Ports beyond the specification's streams
+# ------------------------------------------------------------------------------
+
+# reset from the spine's reset register, timed as an ingress input
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.5]
+
+# scan data leaves a fifth of the period to the tester
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 0.222]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.0, 0.222]
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# the stream budgets hold in shift as well
+[[timing.port]]
+name      = "s_axis_tready"
+modes     = ["shift"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = "s_axis_room"
+modes     = ["shift"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name     = "m_axis_tready"
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "s_axis_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.445]

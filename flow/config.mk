@@ -1,0 +1,60 @@
+# ==============================================================================
+# config.mk    Layout flow settings of the slice
+# ==============================================================================
+
+JHD_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+JHD_ROOT     := $(abspath $(JHD_FLOW_DIR)/..)
+
+export DESIGN_NAME     = jhd_slice
+export DESIGN_NICKNAME = jhd_slice
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(JHD_ROOT)/rtl/*.sv))
+export SDC_FILE      = $(JHD_ROOT)/constraints/jhd_slice.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+JHD_MEMORIES = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+JHD_MEMORY_DIR = $(FLOW_HOME)/platforms/asap7
+
+export ADDITIONAL_LEFS = $(foreach m,$(JHD_MEMORIES),$(JHD_MEMORY_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(JHD_MEMORIES),$(JHD_MEMORY_DIR)/lib/NLDM/$(m).lib)
+
+# The memories have one typical view, so both corners read it.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL = $(JHD_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL     = $(JHD_FLOW_DIR)/pin_order.tcl
+export JHD_PIN_ORDER     = $(JHD_FLOW_DIR)/pin_order.txt
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export MACRO_PLACEMENT_TCL = $(JHD_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+export PDN_TCL = $(JHD_FLOW_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.55
+
+# Flops become scan flops before placement and are stitched after it.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(JHD_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL         = $(JHD_FLOW_DIR)/scan_stitch.tcl
+export JHD_SCAN_CHAINS               = 8
