@@ -68,7 +68,12 @@ sim-%: $(SIM_DIR)/Vjhd_slice_tb
 # ------------------------------------------------------------------------------
 
 signoff-function:
-	signoff run signoff/jhd_slice.toml --only lock,design,bench
+	signoff run signoff/jhd_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+signoff-early: flow-ci
+	signoff run signoff/jhd_slice.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+ci: model-test signoff-function flow-ci flow-equiv signoff-early
 
 -include tools/flow.mk
 

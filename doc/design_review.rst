@@ -59,9 +59,10 @@ The table lists every finding with its severity and coverage.
          missed it                                               enable of gated control registers
    R14   Macro pin edge misdescribed, derate left      minor     corrected in the plan                   none needed
          out of the budget
-   S1    A lane's waiting subsegment was not a         serious   every lane's waiting start word is a    run ``stall``, run ``workload``
-         holder, so its words could be refilled                  holder, handed over with no gap
-         before it started
+   S1    A lane's waiting subsegment was not a         serious   every lane's waiting start word is a    holder assertion in the bank array,
+         holder, so its words could be refilled                  holder, handed over with no gap         which fires in runs ``stall``,
+         before it started                                                                               ``workload`` and ``bits`` when the
+                                                                                                         waiting holder is removed
    S2    Data beyond the last MCU held its ring        serious   surplus data discarded through the      run ``errors`` (surplus data case)
          until reset                                             final packet, then the image closes
    S3    Room fell too late after a short final        serious   room's update latency specified (two    run ``room``

@@ -534,6 +534,26 @@ module jhd_bank_array #(
 
   assign rel_word = {release_word[1], release_word[0]};
 
+  // Holder check
+  // A holder that reports a word the pointer has already passed has lost its
+  // data to the writer: the hand-over between skim, index and lanes left a gap.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int r = 0; r < 2; r++) begin
+        if (disp_valid_q[r] && !close_now[r] && !close_pulse[r]) begin
+          assert (16'(disp_word_q[r] - release_word[r]) < 16'h8000)
+            else $error("dispatch holder below the release pointer of ring %0d", r);
+        end
+        for (int h = 0; h < HOLDS; h++) begin
+          if (lane_valid_q[h] && lane_ring_q[h] == 1'(r) && !close_now[r] && !close_pulse[r]) begin
+            assert (16'(lane_word_q[h] - release_word[r]) < 16'h8000)
+              else $error("lane holder %0d below the release pointer of ring %0d", h, r);
+          end
+        end
+      end
+    end
+  end
+
   // ===========================================================================
   // Unused input bits
   // ===========================================================================
