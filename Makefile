@@ -12,7 +12,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% signoff-function ci signoff clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff clean
 
 all: sim
 
@@ -64,6 +64,13 @@ sim-%: $(SIM_DIR)/Vjhd_slice_tb
 	$(SIM_DIR)/Vjhd_slice_tb +test=$* +period_ns=1.111
 
 # ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+four-state:
+	$(PYTHON) scripts/four_state.py --simulator '$(FOUR_STATE_SIM)' --random-start '$(FOUR_STATE_RANDOM)'
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -73,7 +80,7 @@ signoff-function:
 signoff-early: flow-ci
 	signoff run signoff/jhd_slice.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test signoff-function flow-ci flow-equiv signoff-early
+ci: model-test four-state signoff-function flow-ci flow-equiv signoff-early
 
 -include tools/flow.mk
 

@@ -55,8 +55,22 @@ wrappers are listed in section 5.
                          arbiter and output skid buffer
    ====================  ========================================================
 
-Shared submodules of the skim and the lane (bit source, symbol decoder)
-are modules of their own, one a file.
+Shared submodules of the skim and the lane (bit source, symbol decoder,
+coefficient step, value extension, code registers) are modules of their
+own, one a file.
+
+2.1 Lane count and size
+-----------------------
+
+``LANES`` is 3. The first synthesis at four lanes gave 103,054 cells
+(34,604 flip-flops), about twice the plan's 48,000, because the skim and
+every lane keep the code registers of all eight tables (2,112 flip-flops
+each) and a lane holds two 64 x 16 block registers. A lane is about 14,600
+cells. Three lanes come nearest the planned size and stay under the
+specification's ceiling of 96,000 cells, and the workload still decodes
+966 symbols per 1000 cycles against the limit of 950 (run records
+synth-lanes4 and bench-lanes3). The plan's size is corrected here rather
+than cut. The reorder buffer gives each lane 10 of its 32 block slots.
 
 3. Positions and numbers
 ========================
@@ -330,16 +344,19 @@ cycle only, and a write replaces the whole word. ``rdata`` is undefined
 in a cycle after one with ``ce`` low, so every reader registers it at
 once.
 
-.. table:: Memories at LANES = 4
+.. table:: Memories at LANES = 3
 
    ======================  ======================  =====  =======================
    Wrapper                 Macro                   Count  Use
    ======================  ======================  =====  =======================
    ``jhd_sram_256x128``    ``fakeram_256x128``     8      data banks
    ``jhd_sram_256x64``     ``fakeram_256x64``      2      checkpoint index
-   ``jhd_sram_256x64``     ``fakeram_256x64``      1 + 4  table store
+   ``jhd_sram_256x64``     ``fakeram_256x64``      1 + 3  table store
    ``jhd_sram_64x256``     ``fakeram7_64x256``     2      reorder buffer
    ======================  ======================  =====  =======================
+
+The macros' Liberty views are typical only, so every timing figure that
+involves a macro pin is an estimate.
 
 ``jhd_clock_gate`` holds the ICG cell (``ICGx1_ASAP7_75t_R``, test enable
 on ``scan_en``), and ``jhd_reset_sync`` the reset synchronizer.
