@@ -9,6 +9,8 @@ JHD_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(JHD_ROOT)/build/flow
 JHD_RTL    ?= $(sort $(wildcard $(JHD_ROOT)/rtl/*.sv))
 THREADS    ?= 4
+comma      := ,
+space      := $(subst ,, )
 
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/jhd_slice.v
@@ -53,27 +55,126 @@ flow-synth: $(RESULTS)/1_synth.odb
 flow-floorplan: flow-synth
 	$(ORFS) floorplan
 
+# The stock placement leaves setup misses that one more repair after detailed
+# placement clears. 3_place.odb is then the repaired database, so that the
+# clock tree starts from it.
 flow-place: flow-floorplan
-	$(ORFS) place
+	$(ORFS) place place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 flow-orfs-%:
 	$(ORFS) $*
 
 # Placed DEF for the early sign-off and the picture (OpenROAD reads no .odb of laypnr)
 flow-def:
-	cd $(RESULTS) && JHD_DEF_STAGE=2_1_floorplan laypnr -exit -no_init $(JHD_ROOT)/flow/write_def.tcl
-	cd $(RESULTS) && JHD_DEF_STAGE=3_place laypnr -exit -no_init $(JHD_ROOT)/flow/write_def.tcl
+	cd $(RESULTS) && JHD_DEF_STAGE=2_1_floorplan laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_def.tcl
+	cd $(RESULTS) && JHD_DEF_STAGE=3_place laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_def.tcl
 
 flow-report: flow-def
 	cd $(RESULTS) && laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/report_timing.tcl \
 	    > $(FLOW_BUILD)/timing.txt
 	cd $(RESULTS) && laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/report_congestion.tcl \
 	    > $(FLOW_BUILD)/congestion.txt
-	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(JHD_ROOT)/flow/picture.tcl
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/picture.tcl
 
 flow-check: flow-def
 	python3 $(JHD_ROOT)/flow/check_layout.py --def $(RESULTS)/3_place.def --start $(RESULTS)/2_1_floorplan.def \
 	    --pins $(JHD_ROOT)/flow/pin_order.txt --config $(JHD_ROOT)/flow/config.mk
+
+# ------------------------------------------------------------------------------
+# CI: flow through global placement, with its checks (laypnr)
+# ------------------------------------------------------------------------------
+
+# Global placement leaves cells in the macro halos, which only the detailed
+# placer clears, so the layout check's per-cell halo misses are counted and
+# not judged here. Every other miss of that check fails the target.
+#
+# Each mode's constraints are read in a session of their own, one thread each.
+# A reader warning between the SDC markers is a constraint that matches
+# nothing. A session that ends without its CHECKS PASS line fails, as does a
+# missing marker.
+CI_DIR   = $(FLOW_BUILD)/ci
+CI_MODES = flow func shift
+CI_STAGE = 3_3_place_gp
+CI_CHECK_STAGE ?= $(CI_STAGE)
+CI_SDC         ?= $(JHD_ROOT)/constraints/jhd_slice.sdc
+
+.PHONY: flow-ci flow-ci-checks flow-equiv
+
+$(RESULTS)/$(CI_STAGE).odb: flow-floorplan
+	$(ORFS) $(RESULTS)/$(CI_STAGE).odb
+
+flow-ci-checks: $(RESULTS)/$(CI_STAGE).odb
+	mkdir -p $(CI_DIR)
+	@status=0; pids=""; \
+	for mode in $(CI_MODES); do \
+	    (cd $(RESULTS) && JHD_CHECK_STAGE=$(CI_CHECK_STAGE) JHD_MODE=$$mode JHD_SDC=$(CI_SDC) \
+	        laypnr -exit -no_init -threads 1 $(JHD_ROOT)/flow/check_placed.tcl > $(CI_DIR)/check_$$mode.log 2>&1) & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(CI_MODES); do \
+	    log=$(CI_DIR)/check_$$mode.log; \
+	    grep "^CHECK " $$log; \
+	    if ! grep -q "^SDC END $$mode" $$log; then \
+	        echo "CHECK sdc ($$mode)            FAIL  the constraints were not read to the end"; status=1; \
+	    elif sed -n "/^SDC BEGIN/,/^SDC END/p" $$log | grep -q "^\[\(WARNING\|ERROR\)"; then \
+	        echo "CHECK sdc ($$mode)            FAIL  the reader warned:"; \
+	        sed -n "/^SDC BEGIN/,/^SDC END/p" $$log | grep "^\[\(WARNING\|ERROR\)" | head -10; status=1; \
+	    else \
+	        echo "CHECK sdc ($$mode)            pass  every object found"; \
+	    fi; \
+	    tail -1 $$log | grep -q "^CHECKS PASS" || { echo "check session $$mode: $$(tail -1 $$log)"; status=1; }; \
+	done; \
+	exit $$status
+
+flow-ci: flow-ci-checks
+	cd $(RESULTS) && JHD_DEF_STAGE=2_1_floorplan laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_def.tcl > $(CI_DIR)/def.log 2>&1
+	cd $(RESULTS) && JHD_DEF_STAGE=$(CI_STAGE) laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_def.tcl >> $(CI_DIR)/def.log 2>&1
+	@python3 $(JHD_ROOT)/flow/check_layout.py --def $(RESULTS)/$(CI_STAGE).def --start $(RESULTS)/2_1_floorplan.def \
+	    --pins $(JHD_ROOT)/flow/pin_order.txt --config $(JHD_ROOT)/flow/config.mk > $(CI_DIR)/check_layout.txt 2>&1; \
+	status=$$?; \
+	inside=$$(grep -c "^MISS keep-outs: .* lies within" $(CI_DIR)/check_layout.txt); \
+	grep -v "^MISS keep-outs: .* lies within" $(CI_DIR)/check_layout.txt; \
+	others=$$(grep "^MISS" $(CI_DIR)/check_layout.txt | grep -vc "^MISS keep-outs: .* lies within"); \
+	echo "check_layout: $$inside cells inside a macro halo, not judged before detailed placement"; \
+	grep -q "^check_layout: core" $(CI_DIR)/check_layout.txt && [ $$status -le 1 ] && [ $$others -eq 0 ]
+	@echo "Placed DEF for the early sign-off: $(RESULTS)/$(CI_STAGE).def"
+
+# ------------------------------------------------------------------------------
+# Equivalence of the CI netlist to the RTL (gatesyn ref, eqcheck)
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real path of its folder with the inputs in in/. The
+# scan outputs leave the reference and a copy of the netlist, and scan_en is
+# held at 0 by the job.
+EQUIV_DIR      = $(FLOW_BUILD)/equiv
+EQUIV_BUDGET  ?= 1800
+EQUIV_NETLIST ?= $(EQUIV_DIR)/placed.v
+EQUIV_LIBRARY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS     = $(foreach vt,R L SL,$(foreach group,SIMPLE AO OA INVBUF,$(wildcard $(EQUIV_LIBRARY)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)) \
+                     $(EQUIV_LIBRARY)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+                 $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(EQUIV_LIBRARY)/$(memory).lib)
+
+$(EQUIV_DIR)/placed.v: $(RESULTS)/$(CI_STAGE).odb $(JHD_ROOT)/flow/write_netlist.tcl
+	mkdir -p $(EQUIV_DIR)
+	cd $(RESULTS) && JHD_NETLIST_STAGE=$(CI_STAGE) JHD_NETLIST_FILE=$@ \
+	    laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+
+flow-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top jhd_slice $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(JHD_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(EQUIV_DIR)/ref.log; false)
+	sed -e '/^    scan_out);$$/d' -e 's/^    scan_in,$$/    scan_in);/' -e '/^ output \[7:0\] scan_out;$$/d' \
+	    -e '/^ assign scan_out\[[0-7]\] = /d' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	! grep -n "scan_out\[" $(EQUIV_DIR)/in/net.v
+	cp -al $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@BUDGET@|$(EQUIV_BUDGET)|' $(JHD_ROOT)/tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && rm -f report.json eqcheck.log && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -15 run.log; echo "eqcheck exit $$status"; exit $$status
 
 # ------------------------------------------------------------------------------
 # Four-state simulation (Poppy)

@@ -61,7 +61,8 @@ if {[info exists ::env(JHD_SYNTH_TOP)]} {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/jhd_slice.sdc
 
-synthesize -effort medium
+# The stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort medium -stages $output_dir/stages
 
 report_results > $output_dir/synth_results.txt
 report_cell_usage -flat > $output_dir/synth_cells.txt
