@@ -6,6 +6,7 @@ SHELL      := /bin/bash
 BUILD      := build
 PYTHON     ?= python3
 THREADS    ?= 4
+JOBS       ?= 8
 
 RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -75,10 +76,12 @@ four-state:
 # ------------------------------------------------------------------------------
 
 signoff-function:
-	signoff run signoff/jhd_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/jhd_slice.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function
+
+PLACED_DEF = $(RESULTS)/$(CI_STAGE).def
 
 signoff-early: flow-ci
-	signoff run signoff/jhd_slice.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+	signoff run signoff/jhd_slice.toml --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
 ci: model-test four-state signoff-function flow-ci flow-equiv signoff-early
 
