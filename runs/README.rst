@@ -21,8 +21,11 @@ figure.
    mutants-1        64824e1   mutants, no draw            --        --           --      --        --     --
    bench-lanes3     6fc9df8   bench, 12 runs              --        --           --      --        --     --
    mutants-2        bb278ae   mutants, 23 of 30           --        --           --      --        --     --
+   place-lanes3     61da480   placement, repair (3_6)     +50.0     0            --      0         --     14,501
+   early-lanes3     0eccc9e   early sign-off, 3_3         --        --           --      --        --     --
    ===============  ========  ==========================  ========  ===========  ======  ========  =====  ==========
 
-The synth-lanes4 slack is after the extra repair stage with ideal clocks;
-after stock placement it was -409.6 ps (TNS -128,891 ps). Its area is the
-synthesized cell area.
+Placement slack is after the extra repair stage with ideal clocks;
+after stock placement it was -409.6 ps (TNS -128,891 ps) at four lanes and
+-115.4 ps (TNS -3,513 ps) at three. Area is the synthesized cell area, and
+overflow is the global-route estimate on the placed design.
