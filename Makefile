@@ -87,5 +87,9 @@ ci: model-test four-state signoff-function flow-ci flow-equiv signoff-early
 
 -include tools/flow.mk
 
+# Layout picture of the README, drawn by flow/picture.tcl (make flow-report)
+doc-picture:
+	convert $(RESULTS)/jhd_slice_placed.png -resize 900x -colors 64 doc/images/jhd_slice_placed.png
+
 clean:
 	rm -rf $(SIM_DIR)
