@@ -267,6 +267,136 @@ def dc_token(block):
 
 
 # -----------------------------------------------------------------------------
+# Long-code tables
+# -----------------------------------------------------------------------------
+
+# Four components, each on its own pair of tables, so an MCU uses all four
+# tables of its ring
+CODES = encode.Layout("4 components on 4 tables", [0, 1, 2, 3],
+                      {0: (0, 0), 1: (1, 1), 2: (0, 1), 3: (1, 0)})
+
+AC_SYMBOLS = [0x00, 0xF0] + [(run << 4) | size for run in range(16) for size in range(1, 11)]
+
+
+def spread_counts(rng, lengths, codes):
+    """Code counts with a code at every given length and no all-ones code.
+
+    A length takes at most a third of the free code space and one slot always
+    stays free, so the space grows towards the long codes and the all-ones
+    code is never given out.
+    """
+    counts = [0] * 16
+    available = 2
+    left = codes
+    for length in range(1, 17):
+        later = len([other for other in lengths if other > length])
+        if length in lengths:
+            most = min(available - 1, left - later)
+            counts[length - 1] = rng.randint(1, max(1, min(most, available // 3 + 1)))
+            left -= counts[length - 1]
+        available = 2 * (available - counts[length - 1])
+    assert model.code_space_fault(counts) is None and 0 not in [counts[l - 1] for l in lengths]
+    return counts
+
+
+def long_code_tables(rng, variant):
+    """The four tables of one image, symbols in random order.
+
+    Variant 0 has one code at each length, 1 to 12 bits for DC and 1 to 16
+    bits for AC. Variant 1 has one DC code at each length from 5 to 16 bits
+    and AC tables of up to 162 codes of 2 to 16 bits.
+    """
+    tables = {}
+    for identifier in range(2):
+        dc_symbols = list(range(12))
+        rng.shuffle(dc_symbols)
+        if variant == 0:
+            dc_counts = [1] * 12 + [0] * 4
+            ac_counts = [1] * 16
+        else:
+            dc_counts = [0] * 4 + [1] * 12
+            ac_counts = spread_counts(rng, range(2, 17), rng.randint(120, 162))
+        ac_symbols = [0x00, 0xF0] + rng.sample(AC_SYMBOLS[2:], sum(ac_counts) - 2)
+        rng.shuffle(ac_symbols)
+        tables[(encode.DC, identifier)] = (dc_counts, dc_symbols)
+        tables[(encode.AC, identifier)] = (ac_counts, ac_symbols)
+    return tables
+
+
+def signed_value(rng, size):
+    if size == 0:
+        return 0
+    magnitude = rng.randint(1 << (size - 1), (1 << size) - 1)
+    return magnitude if rng.random() < 0.5 else -magnitude
+
+
+def ac_block(rng, queue, symbols):
+    """AC values that take symbols off the queue until the next one no longer fits.
+
+    A ZRL is followed by a value of a run and size that its table holds.
+    """
+    values = [0] * 63
+    position = 0
+    plain = [symbol for symbol in symbols if symbol & 0xF]
+    budget = rng.randint(3, 24)
+    while queue and budget:
+        symbol = queue[0]
+        if symbol == 0x00:
+            queue.pop(0)
+            break
+        zeros = 0
+        if symbol == 0xF0:
+            zeros = 16
+            symbol = rng.choice(plain)
+        run = symbol >> 4
+        if position + zeros + run > 62:
+            break
+        queue.pop(0)
+        position += zeros + run
+        values[position] = signed_value(rng, symbol & 0xF)
+        position += 1
+        budget -= 1
+        if position == 63:
+            break
+    return values
+
+
+def long_code_image(rng, tables, uses=3):
+    """Blocks of the CODES layout that use every code of the four tables."""
+    queues = {}
+    for key, (counts, symbols) in tables.items():
+        order = []
+        for _ in range(uses):
+            batch = list(symbols)
+            rng.shuffle(batch)
+            order += batch
+        queues[key] = order
+    blocks = []
+    while any(queues.values()):
+        for component in CODES.components:
+            dc_id, ac_id = CODES.tables[component]
+            dc_queue = queues[(encode.DC, dc_id)]
+            size = dc_queue.pop(0) if dc_queue else rng.choice(tables[(encode.DC, dc_id)][1])
+            ac_queue = queues[(encode.AC, ac_id)]
+            if not ac_queue:
+                ac_queue = [rng.choice(tables[(encode.AC, ac_id)][1]) for _ in range(4)]
+            values = ac_block(rng, ac_queue, tables[(encode.AC, ac_id)][1])
+            blocks.append(encode.Block(signed_value(rng, size), values))
+    image = encode.encode_image(CODES, blocks, tables=tables)
+
+    # Every code of every table must be sent
+    used = {key: set() for key in tables}
+    for number, block in enumerate(blocks):
+        dc_id, ac_id = CODES.tables[CODES.components[number % len(CODES.components)]]
+        for token in encode.block_tokens(block):
+            used[(token[0], dc_id if token[0] == encode.DC else ac_id)].add(token[1])
+    for key, (counts, symbols) in tables.items():
+        if used[key] != set(symbols):
+            raise CrossCheckError("long codes: table %s has codes that no block uses" % (key,))
+    return image
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -306,6 +436,12 @@ def case_layouts(summary):
                 chunks=(32,), note="grayscale, restart 1, zero padding, malformed CONFIG, then CONFIG 0")
     ring1.image(make_image(rng, encode.YUV420, 18, "medium", restart=3), interval=2,
                 note="4:2:0, restart 3, checkpoint 2")
+
+    # Every code of all eight tables, with codes of 1 to 16 bits
+    for variant in range(2):
+        for stream in streams:
+            stream.image(long_code_image(rng, long_code_tables(rng, variant)),
+                         note="long codes, table variant %d" % variant)
     write_case("layouts", streams, summary)
 
 
@@ -334,6 +470,25 @@ def data_end_images(rng):
          find_image(rng, encode.GRAY, "medium", word_end(2), tail=b"\x3c"), {"chunks": (16,)}),
         ("data ends with a stuffed 0xFF", stuffed_end, {}),
     ]
+
+
+FAR_IMAGES = 20
+FAR_SURPLUS = 16 * 1024 + 512
+
+
+def carry_ring_position(stream, rng):
+    """Images with 16.5 KB of surplus data each, to move the ring position
+    past 256 KB (2^18 bytes).
+
+    Only surplus that arrives while the skim still decodes the image is
+    written into the ring, and at most a ring's worth ahead of it, so each
+    image is long enough in symbols to keep the skim busy while a ring's
+    worth of surplus comes in.
+    """
+    for number in range(FAR_IMAGES):
+        image = make_image(rng, encode.GRAY, 80, "medium")
+        image.data += bytes(rng.randrange(256) for _ in range(FAR_SURPLUS))
+        stream.image(image, note="surplus %d of %d towards 256 KB" % (number + 1, FAR_IMAGES))
 
 
 def case_errors(summary):
@@ -393,7 +548,10 @@ def case_errors(summary):
 
     ring0.image(make_image(rng, encode.YUV444, 12, "medium"), note="good")
 
-    # Ring 1
+    # Ring 1, from past 256 KB of ring position
+    far_rng = random.Random(313)
+    carry_ring_position(ring1, far_rng)
+    ring1.image(long_code_image(far_rng, long_code_tables(far_rng, 1)), note="long codes past 256 KB")
     ring1.image(make_image(rng, encode.GRAY, 25, "medium"), note="good")
 
     blocks = encode.synthetic_blocks(rng, encode.YUV444, 12, "medium")
@@ -445,6 +603,17 @@ def case_errors(summary):
     ring1.image(image, chunks=(512,), note="18 KB of surplus data after the last MCU")
 
     ring1.image(make_image(rng, encode.YUV420, 6, "medium"), note="good")
+
+    # AC sizes over 10 in blocks of several subsegments on each ring, so
+    # that more than one lane meets one. These images draw from their own
+    # generator, so the images before them stay as they were.
+    size_rng = random.Random(323)
+    for stream in streams:
+        for mcus, number, size in ((12, 3, 12), (10, 6, 15), (14, 9, 11), (9, 4, 13)):
+            blocks = encode.synthetic_blocks(size_rng, encode.GRAY, mcus, "medium")
+            overrides = {number: [dc_token(blocks[number]), (encode.AC, 0x20 | size, (1 << size) - 1, size)]}
+            stream.image(encode.encode_image(encode.GRAY, blocks, overrides=overrides, errors=[number]),
+                         note="AC size %d in block %d" % (size, number))
     write_case("errors", streams, summary)
 
 
@@ -457,8 +626,8 @@ def bad_table_sequence(stream, rng):
     def good(layout, mcus, note="good"):
         stream.image(make_image(rng, layout, mcus, "medium"), note=note)
 
-    def flagged(note, layout=gray, mcus=5):
-        image = make_image(rng, layout, mcus, "medium")
+    def flagged(note, layout=gray, mcus=5, source=None):
+        image = make_image(source or rng, layout, mcus, "medium")
         stream.layout(layout_payload(layout, mcus, 0))
         stream.data(image.data)
         stream.expects.append(Expect(None, 0, image.blocks_total(), image.components, note))
@@ -486,6 +655,24 @@ def bad_table_sequence(stream, rng):
     flagged("DC table over-fills the code space", yuv, 2)
     bad_table(1, 1, [1, 1, 2] + [0] * 13)
     flagged("AC table with an all-ones code", yuv, 2)
+
+    # Code space first over-filled at each length, one bad table an image.
+    # A DC table reaches no further than length 10 within its 12 codes. These
+    # images draw from their own generator, so the images around them stay
+    # as they were.
+    own = random.Random(4040 + stream.ring)
+    for length in range(1, 17):
+        counts = [1] * (length - 1) + [3] + [0] * (16 - length)
+        for table_class in (0, 1):
+            if table_class == 0 and length > 10:
+                continue
+            bad_table(table_class, length % 2, counts)
+            flagged("%s table over-filled at length %d" % ("AC" if table_class else "DC", length),
+                    mcus=1, source=own)
+    bad_table(0, 0, [1] * 10 + [2] + [0] * 5)
+    flagged("DC table with an all-ones code of 11 bits", mcus=1, source=own)
+    bad_table(1, 1, [1] * 15 + [2])
+    flagged("AC table with an all-ones code of 16 bits", mcus=1, source=own)
 
     # Tables that a bad packet must leave alone
     images = reused(4, shared, 6)
@@ -677,9 +864,13 @@ it serves.
                    and 7, marker numbers past 7, fill bytes before markers,
                    zero padding bits, a marker after the last MCU, DATA sizes
                    of 16 to 1024 bytes, an empty final DATA, reserved header
-                   bits set
+                   bits set; last, two images a ring that send every code of
+                   all four tables of the ring (DC codes of 1 to 12 and of 5
+                   to 16 bits, AC tables of one code at each length 1 to 16
+                   and of 120 to 158 codes of 2 to 16 bits)
    ``errors``      one image per decode error with good images around them:      R4
-                   bad code, AC run and ZRL past 63, DC size 12, AC size 11,
+                   bad code, AC run and ZRL past 63, DC size 12, AC sizes 11
+                   to 15 (in blocks of several subsegments on each ring),
                    missing RST, RST5 for RST2 inside a subsegment (restart 3,
                    checkpoint 2), RST3 and DHT markers in the data, data 25
                    bytes short, malformed DATA (100-byte non-final, 1040
@@ -687,9 +878,15 @@ it serves.
                    the last MCU, and three images a ring whose data end lies
                    within 16 bits of the last symbol (legal); also AC
                    symbols of size 0 other than EOB and ZRL (legal, each
-                   ends its block)
+                   ends its block); ring 1 first takes 20 images with 16.5
+                   KB of surplus each, which carry its position past 256 KB,
+                   so that all its later images, one with codes of up to 16
+                   bits, decode there
    ``bad_tables``  DC of 13 codes, AC of 163 and of 300, over-filled code        R5
-                   space, all-ones code, class 2, identifier 3, TABLE with
+                   space, all-ones code, code space first over-filled at
+                   each length (1 to 16 for AC, 1 to 10 for DC, which holds
+                   no more codes), all-ones codes of 11 (DC) and 16 (AC)
+                   bits, class 2, identifier 3, TABLE with
                    tlast early or late, tkeep or count wrong, LAYOUT with
                    count, tkeep or tlast wrong, 0 or 11 blocks, 0 MCUs; each
                    ring takes them while the other decodes a large 4:2:0
@@ -710,7 +907,13 @@ it serves.
    ==============  ============================================================  ========
 
 The cases for the surplus data and for the wrong marker inside a
-subsegment are both in ``errors``.
+subsegment are both in ``errors``. Only surplus that arrives while the
+skim still decodes its image is written into the ring, at most a ring's
+worth beyond it, so each of the 20 images on ring 1 has about 760 symbols
+and moves the position by about 16 KB. A probe of the image start
+positions, run outside the testbench, placed the later ring-1 images of
+``errors`` between 317 and 340 KB in both of its bench runs, so between
+2^18 and 2^19 bytes.
 
 3. Sizes
 ========
@@ -728,6 +931,55 @@ ring's symbol count, four cycles a block and the ingress beats.
 
 README_TAIL = """\
    ==============  ========  ========  ========  ========  =========  ======  ==========
+
+4. Mutant survivors
+===================
+
+The sign-off's mutant check left the survivors below. Those that change
+what the ports show now fail a bench run. The others change no port, or
+change only where checkpoints fall or the order and timing of bank
+accesses, which the interface leaves free. No case can show them without a
+check that the documents do not give, so they stay listed as survivors.
+
+.. table:: Survivors
+
+   ==========================  ===========  ====================================================
+   Change                      Case         Result
+   ==========================  ===========  ====================================================
+   skim code registers of      ``layouts``  Fails on the first long-code image of ring 1, whose
+   ring 1, DC table 0, bit 6                9-bit DC codes then index a symbol 64 places away.
+   of the 9-bit offset
+   inverted
+   dispatch position rebuild   ``errors``   Fails past 256 KB on ring 1. The lanes start 256 KB
+   of ring 1 loses bit 18                   early, miss the end of the image's data and decode
+                                            past it where an error block is expected.
+   clock of one lane           none         The register is written only while its block
+   coefficient register                     register is not full and read only while it is full,
+   inverted                                 so a write half a cycle early changes no port.
+   bank 1 round robin never    none         Only the order of bank accesses changes, which the
+   advances                                 interface leaves free. A reader that bank 1 has
+                                            served asks next for another bank, so the writer
+                                            loses at most a few turns in a row, far from the 64
+                                            cycles that ``s_axis_tready`` may stay low.
+   second transfer stage hold  none         The flag keeps its start value. Started at 1 it
+   flag never loaded                        holds an error subsegment's word one cycle more,
+                                            started at 0 it holds none, and both give the same
+                                            output and cycle counts in ``+test=errors``, because
+                                            the lane's own holder is already in place.
+   reset interval of ring 0    none         Only the checkpoints move, and the output never
+   is 3 instead of 2                        depends on the interval. The ``+test=workload``
+                                            figure rises from 966 to 994.
+   over-fill check at code     none         An over-fill at length 5 always over-fills length 6,
+   length 5 removed                         whose check still marks the table bad.
+   ==========================  ===========  ====================================================
+
+Three survivors of the control draw are left for the same reasons. The
+build total of the table builder may count on after a build, but the next
+build start clears it before it is read. The dispatch holder taken with a
+new checkpoint may be missing, or carry a wrong position, for the few
+cycles before the index head reports the word, but the skim still holds
+that word as the start of its current subsegment, and the lanes hold
+older words.
 """
 
 
