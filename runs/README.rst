@@ -23,6 +23,7 @@ figure.
    mutants-2        bb278ae   mutants, 23 of 30           --        --           --      --        --     --
    place-lanes3     61da480   placement, repair (3_6)     +50.0     0            --      0         --     14,501
    early-lanes3     0eccc9e   early sign-off, 3_3         --        --           --      --        --     --
+   mutants-3        0eccc9e   mutants, 25 of 30           --        --           --      --        --     --
    ===============  ========  ==========================  ========  ===========  ======  ========  =====  ==========
 
 Placement slack is after the extra repair stage with ideal clocks;
