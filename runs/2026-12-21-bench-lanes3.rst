@@ -2,9 +2,9 @@
 .. 2026-12-21-bench-lanes3.rst    Bench on the RTL at three lanes
 .. =============================================================================
 
-=============================================
+==========================================
 Run bench-lanes3: the bench at three lanes
-=============================================
+==========================================
 
 The sign-off groups lock, design and bench ran on commit 6fc9df8, with
 ``LANES`` = 3 and the holder assertion in the bank array. All twelve bench

@@ -2,9 +2,9 @@
 .. 2026-12-21-early-lanes3.rst    Early sign-off on the CI placement
 .. =============================================================================
 
-=============================================
+==========================================
 Run early-lanes3: early sign-off, CI stage
-=============================================
+==========================================
 
 The CI flow (``flow-ci``) ran through global placement on commit 0eccc9e
 and passed its checks in every mode. The early sign-off then ran on its

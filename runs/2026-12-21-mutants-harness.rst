@@ -2,9 +2,9 @@
 .. 2026-12-21-mutants-harness.rst    Unmutated bench failing in the mutant run
 .. =============================================================================
 
-=====================================================
+==================================================
 Run mutants-1: the unmutated design hung on ring 1
-=====================================================
+==================================================
 
 The first sign-off mutant run (``--only mutants``) on commit 64824e1
 stopped before drawing any mutant, because the bench did not pass on the

@@ -24,18 +24,18 @@ below.
 
 .. table:: Cells per unit at three lanes
 
-   ================  =======  =======  ==========  =====  ======
-   Unit              Cells    Flops    Area (um2)  SLVT   Macros
-   ================  =======  =======  ==========  =====  ======
-   3 lanes           44,079   16,410   7,713.1     1,794  3
-   skim              18,113    4,742   2,785.2     1,178  1
-   bank array         8,096    2,739   1,420.6       118  8
-   reorder            7,458    2,516   1,219.7        38  2
-   ingress            5,328    1,829     876.3       201  0
-   dispatch           2,514      671     381.4        48  2
-   top and reset      1,983        8     104.4       455  0
-   total             87,571   28,915  14,500.7     3,832  16
-   ================  =======  =======  ==========  =====  ======
+   =============  ======  ======  ==========  =====  ======
+   Unit           Cells   Flops   Area (um2)  SLVT   Macros
+   =============  ======  ======  ==========  =====  ======
+   3 lanes        44,079  16,410  7,713.1     1,794  3
+   skim           18,113  4,742   2,785.2     1,178  1
+   bank array     8,096   2,739   1,420.6     118    8
+   reorder        7,458   2,516   1,219.7     38     2
+   ingress        5,328   1,829   876.3       201    0
+   dispatch       2,514   671     381.4       48     2
+   top and reset  1,983   8       104.4       455    0
+   total          87,571  28,915  14,500.7    3,832  16
+   =============  ======  ======  ==========  =====  ======
 
 Floorplan
 =========
@@ -60,15 +60,15 @@ Slack at SS with ideal clocks and placement parasitics is listed below
 
 .. table:: Placed timing by path class
 
-   ==============  ==========================  ==========================
-   Class           3_5: WNS / TNS / failing    3_6: WNS / TNS / failing
-   ==============  ==========================  ==========================
-   input to flop   +13.4 / 0 / 0               +146.9 / 0 / 0
-   flop to output  +219.4 / 0 / 0              +221.6 / 0 / 0
-   flop to flop    -71.1 / -3,071.1 / 198      +50.0 / 0 / 0
-   flop to memory  -115.4 / -442.3 / 8         +87.6 / 0 / 0
-   memory to flop  +6.3 / 0 / 0                +117.1 / 0 / 0
-   ==============  ==========================  ==========================
+   ==============  ========================  ========================
+   Class           3_5: WNS / TNS / failing  3_6: WNS / TNS / failing
+   ==============  ========================  ========================
+   input to flop   +13.4 / 0 / 0             +146.9 / 0 / 0
+   flop to output  +219.4 / 0 / 0            +221.6 / 0 / 0
+   flop to flop    -71.1 / -3,071.1 / 198    +50.0 / 0 / 0
+   flop to memory  -115.4 / -442.3 / 8       +87.6 / 0 / 0
+   memory to flop  +6.3 / 0 / 0              +117.1 / 0 / 0
+   ==============  ========================  ========================
 
 The worst path after 3_5 was stage A of the skim, from the clean byte
 buffer of context 1 to the skim table macro's address pin, about 31 cells

@@ -2,9 +2,9 @@
 .. 2026-12-21-synth-lanes4.rst    First synthesis and placement, four lanes
 .. =============================================================================
 
-====================================================
+=====================================================
 Run synth-lanes4: first synthesis and trial placement
-====================================================
+=====================================================
 
 The first full synthesis ran on the RTL of commit 7b8d132 with ``LANES`` =
 4, at the slow corner, followed by the layout flow through detailed
@@ -26,31 +26,31 @@ listed below.
 
 .. table:: Cells per unit at four lanes
 
-   ==========================  =======  =======  ========================
-   Unit                        Cells    Flops    Area with memories (um2)
-   ==========================  =======  =======  ========================
-   four lanes together         58,528   21,880   13,036
-   skim                        16,874    4,742    3,445
-   bank array                   9,351    2,941   12,612
-   reorder                      8,174    2,532    4,317
-   ingress                      5,363    1,829      880
-   dispatch                     2,590      672    1,765
-   top level and reset          2,174        8      116
-   ==========================  =======  =======  ========================
+   ===================  ======  ======  ========================
+   Unit                 Cells   Flops   Area with memories (um2)
+   ===================  ======  ======  ========================
+   four lanes together  58,528  21,880  13,036
+   skim                 16,874  4,742   3,445
+   bank array           9,351   2,941   12,612
+   reorder              8,174   2,532   4,317
+   ingress              5,363   1,829   880
+   dispatch             2,590   672     1,765
+   top level and reset  2,174   8       116
+   ===================  ======  ======  ========================
 
 Placed timing at the slow corner with ideal clocks is listed below.
 
 .. table:: Placed timing by path class (ps)
 
-   ==============  ================  ===================
-   Class           after 3_5, WNS    after 3_6, WNS
-   ==============  ================  ===================
-   input to flop   +74.0             +123.2
-   flop to output  +213.7            +202.5
-   flop to flop    -409.6            +39.8
-   flop to memory  -137.9            +73.1
-   memory to flop  -125.8            +83.6
-   ==============  ================  ===================
+   ==============  ==============  ==============
+   Class           after 3_5, WNS  after 3_6, WNS
+   ==============  ==============  ==============
+   input to flop   +74.0           +123.2
+   flop to output  +213.7          +202.5
+   flop to flop    -409.6          +39.8
+   flop to memory  -137.9          +73.1
+   memory to flop  -125.8          +83.6
+   ==============  ==============  ==============
 
 After 3_5 the total negative slack was -128,891 ps over 1,263 endpoints,
 with the worst path in lane 0's bit source (``read_byte`` to

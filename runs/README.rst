@@ -2,9 +2,9 @@
 .. README.rst    Table of runs
 .. =============================================================================
 
-==============
+====
 Runs
-==============
+====
 
 Each run that decided something has a record in this folder, named by its
 date and run name. The table below gives the stage each run reached and its
