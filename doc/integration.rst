@@ -2,9 +2,9 @@
 .. integration.rst    Notes for placing the slice on the stream spine
 .. =============================================================================
 
-=======================================
+======================================
 Sestriere-JHD slice: integration notes
-=======================================
+======================================
 
 1. The block
 ============

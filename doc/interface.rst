@@ -2,9 +2,9 @@
 .. interface.rst    Ports, packets and behaviour at the ports
 .. =============================================================================
 
-=======================================
+==============================
 Sestriere-JHD slice: interface
-=======================================
+==============================
 
 1. Overview
 ===========

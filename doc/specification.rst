@@ -2,9 +2,9 @@
 .. specification.rst    Slice specification and unit contracts
 .. =============================================================================
 
-=======================================
+==================================
 Sestriere-JHD slice: specification
-=======================================
+==================================
 
 1. Design
 =========
@@ -380,3 +380,88 @@ given in the interface document, section 7.
    ``func``    1.111 ns      scan_en = 0     function and at-speed capture
    ``shift``   10.0 ns       scan_en = 1     scan shift at 100 MHz
    ==========  ============  ==============  ===================================
+
+7. Timing budget
+================
+
+The two recurrences bound the clock. Of the 1,111 ps period, 33 ps go to
+setup uncertainty and about 50 ps to the 5% late derate, which leaves
+about 1,028 ps for logic, wire and the clock-to-output of the launching
+register.
+
+.. table:: Recurrence budget at SS before derate
+
+   ========  ===========================================  ===========================
+   Stage     From, to                                     Logic
+   ========  ===========================================  ===========================
+   A         pointer register to table macro address      window select, 16 limit
+                                                          compares, length encode,
+                                                          offset add, address mux
+   B         table macro output to pointer register       byte select, run and size
+                                                          decode, pointer add, next
+                                                          table select
+   crossbar  bank read register to reader register        8:1 select across the
+                                                          bank row
+   ========  ===========================================  ===========================
+
+The macros' 218 ps clock-to-output and 50 ps setup are typical figures,
+derated by 10% in sign-off. After placement with ideal clocks the worst
+stage A path (skim, clean byte buffer to the table macro's address) needed
+the setup repair stage, after which every class has at least 50 ps of
+slack (run record place-lanes3).
+
+8. Floorplan
+============
+
+The outline follows from the synthesized area at 50% starting
+utilization and an aspect ratio of 2.5. At ``LANES`` = 3 the standard
+cells take 14,501 um2 and the sixteen macros 18,561 um2, so the core is
+66,124 um2.
+
+.. table:: Outline
+
+   ================  ==============================
+   Item              Size
+   ================  ==============================
+   core              406.944 x 162.540 um
+   die               409.104 x 164.700 um
+   die area          67,379 um2
+   pin pitch         0.912 um on M5, south edge
+   south band        12 um, port flip-flops only
+   ================  ==============================
+
+The macros are placed by ``flow/macro_place.tcl``, which finds them by
+name. The regions are listed below. Every macro keeps its pin edge
+vertical (R0, MY, MX or R180), turned so that its address pins face the
+logic that drives them.
+
+.. table:: Macro regions
+
+   ==========================  ===============================  =========================================
+   Region                      Macros                           Reason
+   ==========================  ===============================  =========================================
+   west edge                   skim table, both index macros,   skim and dispatch lie between them and
+                               pins east                        the banks
+   north edge, centre          eight banks in four back-to-     bank registers in the channels, crossbar
+                               back pairs, 20 um channels       centred under the row
+   north-east                  lane tables, facing pairs        lanes between crossbar and reorder
+   south-east                  both reorder macros facing       short write and read paths, near the
+                               across a channel                 egress pins
+   ==========================  ===============================  =========================================
+
+The bank channels are 20 um rather than the plan's 16 um, because the
+global router's estimate at 16 um left 4,305 tracks over 115% on the first
+floorplan. The grid has M1 and M2 rails, M5 and M6 straps and M7 straps,
+with the supply pins on M7. The macros' M4 supply stripes are joined by the
+M5 straps over them. Signals route on M2 to M7.
+
+9. Clock tree
+=============
+
+The macros' clock pins are taken off the clock before the tree is built
+and hung on the register tree after it, so that the macros are clocked
+with the flops that feed them. The tree builder is bounded to 40 ps of
+skew and an 80 ps sink slew at the slow corner, which keeps the clock-pin
+slew under 60 ps at the typical corner. The constraints are read again
+after the tree so that the port budgets follow the mean arrival, and hold
+is repaired with 15 ps of margin over the 5 ps uncertainty.
