@@ -58,3 +58,19 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(JHD_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL         = $(JHD_FLOW_DIR)/scan_stitch.tcl
 export JHD_SCAN_CHAINS               = 8
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The hook takes the memories off the clock before the tree and hangs them on
+# the register tree after it, then reads the constraints again and repairs.
+export PRE_CTS_TCL            = $(JHD_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(JHD_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export JHD_SDC                = $(SDC_FILE)
+
+# Hold is repaired to 15 ps over the 5 ps uncertainty: 5 ps for the later
+# 10 ps uncertainty, and 10 ps for the gap between estimated and extracted
+# wires at the fast corner.
+export HOLD_SLACK_MARGIN = 15

@@ -203,4 +203,11 @@ proc scan_drive_output {port source} {
     if {$old_driver ne "NULL"} {
         scan_remove_dead [$old_driver getInst]
     }
+
+    # Synthesis may share the port's tie net with other constant loads. The
+    # net then outlives the stitch under the port's name, and a netlist
+    # written from the layout joins the two by name.
+    if {[$old getName] eq $port && [llength [$old getITerms]] > 0} {
+        $old rename [string map {[ _ ] _} $port]tie
+    }
 }

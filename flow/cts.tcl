@@ -1,0 +1,166 @@
+# ==============================================================================
+# cts.tcl    Clock tree hooks: memory clocks, budgets and repair
+# ==============================================================================
+
+# The same file runs before and after the tree is built. Before it, the
+# memories' clock pins are taken off the clock, so that the tree builder
+# balances the registers alone and builds no separate tree for the memories.
+# After it, each memory is clocked from a copy of the nearest register leaf
+# buffer, and the constraints are read again, so that the port budgets count
+# from the mean arrival of the built tree.
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Before the tree
+# ------------------------------------------------------------------------------
+
+if {![info exists ::jhd_memory_clock_pins]} {
+    set_wire_rc -clock -layer M5
+
+    # The tree is built from LVT buffers. The RVT tree that the libraries'
+    # order gives took 575 to 600 ps at the slow corner, against 380 to 400,
+    # and its on-chip variation needed about 40% more hold buffers.
+    set clock_cells [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_L] {get_name $cell}]]
+    set_cts_config -buf_list $clock_cells
+
+    set ::jhd_memory_clock_pins {}
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            set net [[$block findBTerm [get_full_name $port]] getNet]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    lappend ::jhd_memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+                    $iterm disconnect
+                }
+            }
+        }
+    }
+    puts "Memory clocks: [llength $::jhd_memory_clock_pins] pins taken off the clock for the tree"
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Ungated tree and its register leaves
+# ------------------------------------------------------------------------------
+
+set register_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+}
+
+proc is_repeater {inst} {
+    global repeater_masters
+    set master [[$inst getMaster] getName]
+    if {![info exists repeater_masters($master)]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        set repeater_masters($master) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    return $repeater_masters($master)
+}
+
+# Walk down from each clock source through buffers and inverters only, so
+# that no leaf behind a clock gate is picked.
+set leaves {}
+set roots {}
+foreach pin $::jhd_memory_clock_pins {
+    lappend roots [lindex $pin 2]
+}
+set pending [lsort -unique $roots]
+set seen [dict create]
+while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set load [$output getNet]
+            lappend pending [$load getName]
+            set registers 0
+            foreach sink [$load getITerms] {
+                if {[dict exists $register_clock_pins $sink]} {
+                    incr registers
+                }
+            }
+            if {$registers > 0} {
+                lappend leaves [list $inst $iterm $output]
+            }
+        }
+    }
+}
+puts "Memory clocks: [llength $leaves] ungated leaf drivers of registers"
+
+# ------------------------------------------------------------------------------
+# Memories on the register tree
+# ------------------------------------------------------------------------------
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set count 0
+foreach pin $::jhd_memory_clock_pins {
+    lassign $pin inst_name mterm_name
+    set memory_pin [[$block findInst $inst_name] findITerm $mterm_name]
+    lassign [centre [$memory_pin getBBox]] pin_x pin_y
+
+    set best ""
+    foreach leaf $leaves {
+        lassign [centre [[lindex $leaf 0] getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    lassign $best leaf leaf_input leaf_output
+
+    set net [odb::dbNet_create $block memory_clock_$count]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$leaf getMaster] memory_clock_buffer_$count]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect [$leaf_input getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $memory_pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "Memory clocks: %s from a copy of %s, %.1f um away" \
+        $inst_name [$leaf getName] [expr {double($best_distance) / $dbu}]]
+    incr count
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# The input and output budgets follow the tree's mean arrival only once the
+# tree is marked built, and reading the clocks again leaves them ideal.
+set ::clock_tree_built 1
+source $::env(JHD_SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
