@@ -40,7 +40,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*" \
+    CTS_ARGS="$(CTS_OPTIONS)" \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it, so the
+# bound keeps the port registers within 40 ps of the mean arrival. It aims at
+# 4/5 of -max_sink_slew at the slow corner, whose slews are 1.5 times the
+# typical's, so 80 ps gives about 43 ps at the typical corner against 60.
+CTS_OPTIONS   = -max_skew 40 -max_sink_slew 80
+ROUTE_THREADS ?= 8
 
 .PHONY: flow-synth flow-floorplan flow-place flow-def flow-report flow-check
 
@@ -58,9 +66,35 @@ flow-floorplan: flow-synth
 # The stock placement leaves setup misses that one more repair after detailed
 # placement clears. 3_place.odb is then the repaired database, so that the
 # clock tree starts from it.
-flow-place: flow-floorplan
+# The scan hooks source flow/scan.tcl, which the stock flow does not track:
+# when its content changes, the placement databases are dropped and redone.
+.PHONY: flow-scan-stamp
+flow-scan-stamp:
+	@mkdir -p $(RESULTS); \
+	new=$$(md5sum $(JHD_ROOT)/flow/scan.tcl | cut -d' ' -f1); \
+	old=$$(cat $(RESULTS)/scan_tcl.md5 2>/dev/null); \
+	if [ "$$new" != "$$old" ]; then rm -f $(RESULTS)/3_*.odb; echo $$new > $(RESULTS)/scan_tcl.md5; fi
+
+flow-place: flow-floorplan flow-scan-stamp
 	$(ORFS) place place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+# Later stages each start from the saved database of the stage before, so
+# that a rerun never rebuilds the placement.
+.PHONY: flow-cts flow-grt flow-route flow-final
+
+flow-cts:
+	$(ORFS) do-4_1_cts do-4_cts
+
+flow-grt:
+	$(ORFS) do-5_1_grt
+
+flow-route:
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) POST_DETAIL_ROUTE_TCL=$(JHD_ROOT)/tools/route_close.tcl do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-final:
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 flow-orfs-%:
 	$(ORFS) $*
@@ -101,7 +135,7 @@ CI_SDC         ?= $(JHD_ROOT)/constraints/jhd_slice.sdc
 
 .PHONY: flow-ci flow-ci-checks flow-equiv
 
-$(RESULTS)/$(CI_STAGE).odb: flow-floorplan
+$(RESULTS)/$(CI_STAGE).odb: flow-floorplan flow-scan-stamp
 	$(ORFS) $(RESULTS)/$(CI_STAGE).odb
 
 flow-ci-checks: $(RESULTS)/$(CI_STAGE).odb
