@@ -83,6 +83,17 @@ PLACED_DEF = $(RESULTS)/$(CI_STAGE).def
 signoff-early: flow-ci
 	signoff run signoff/jhd_slice.toml --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
+# Whole sign-off from a clean checkout: the layout to GDS, the command, then
+# the own checks. Every step runs; the target fails if any of them failed.
+signoff:
+	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final
+	status=0; \
+	signoff run signoff/jhd_slice.toml -j $(JOBS) --out $(BUILD)/signoff/jhd_slice || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --threads $(THREADS) || status=1; \
+	$(PYTHON) scripts/check_cells.py --def $(RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
+
 ci: model-test four-state signoff-function flow-ci flow-equiv signoff-early
 
 -include tools/flow.mk

@@ -5,10 +5,14 @@
 include = "signoff/jhd_slice.limits.toml"
 design  = "design.json"
 
+# The layout build folder; -D flow=... points the run at another one
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/jhd_slice.v"
-def   = "build/flow/results/asap7/jhd_slice/base/6_final.def"
-gds   = "build/flow/results/asap7/jhd_slice/base/6_final.gds"
+synth = "$flow/synth/jhd_slice.v"
+def   = "$flow/results/asap7/jhd_slice/base/6_final.def"
+gds   = "$flow/results/asap7/jhd_slice/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
