@@ -98,9 +98,10 @@ ci: model-test four-state signoff-function flow-ci flow-equiv signoff-early
 
 -include tools/flow.mk
 
-# Layout picture of the README, drawn by flow/picture.tcl (make flow-report)
+# Layout picture of the README: the routed slice drawn by flow/picture.tcl
 doc-picture:
-	convert $(RESULTS)/jhd_slice_placed.png -resize 900x -colors 64 doc/images/jhd_slice_placed.png
+	cd $(RESULTS) && JHD_PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(CURDIR)/flow/picture.tcl
+	convert $(RESULTS)/jhd_slice_routed.png -resize 900x -colors 64 doc/images/jhd_slice_routed.png
 
 clean:
 	rm -rf $(SIM_DIR)

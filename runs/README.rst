@@ -14,19 +14,23 @@ figure.
 
 .. table:: Runs
 
-   ===============  ========  ==========================  ========  ===========  ======  ========  =====  ==========
-   Run              Commit    Stage reached               WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Area (um2)
-   ===============  ========  ==========================  ========  ===========  ======  ========  =====  ==========
-   synth-lanes4     7b8d132   placement, repair (3_6)     +39.8     0            --      --        --     36,170
-   mutants-1        64824e1   mutants, no draw            --        --           --      --        --     --
-   bench-lanes3     6fc9df8   bench, 12 runs              --        --           --      --        --     --
-   mutants-2        bb278ae   mutants, 23 of 30           --        --           --      --        --     --
-   place-lanes3     61da480   placement, repair (3_6)     +50.0     0            --      0         --     14,501
-   early-lanes3     0eccc9e   early sign-off, 3_3         --        --           --      --        --     --
-   mutants-3        0eccc9e   mutants, 25 of 30           --        --           --      --        --     --
-   ===============  ========  ==========================  ========  ===========  ======  ========  =====  ==========
+   ============  =======  =======================  ========  ========  ====  ========  ===  ==========
+   Run           Commit   Stage reached            WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
+   ============  =======  =======================  ========  ========  ====  ========  ===  ==========
+   synth-lanes4  7b8d132  placement, repair (3_6)  +39.8     0         --    --        --   36,170
+   mutants-1     64824e1  mutants, no draw         --        --        --    --        --   --
+   bench-lanes3  6fc9df8  bench, 12 runs           --        --        --    --        --   --
+   mutants-2     bb278ae  mutants, 23 of 30        --        --        --    --        --   --
+   place-lanes3  61da480  placement, repair (3_6)  +50.0     0         --    0         --   14,501
+   early-lanes3  0eccc9e  early sign-off, 3_3      --        --        --    --        --   --
+   mutants-3     0eccc9e  mutants, 25 of 30        --        --        --    --        --   --
+   route-lanes3  c4582ae  GDS, partial sign-off    +60.1     0         +5.6  2,760     0    20,213
+   ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks;
 after stock placement it was -409.6 ps (TNS -128,891 ps) at four lanes and
 -115.4 ps (TNS -3,513 ps) at three. Area is the synthesized cell area, and
-overflow is the global-route estimate on the placed design.
+overflow is the global-route estimate on the placed design. For
+route-lanes3 the slack is extracted sign-off slack, hold is the worst at FF,
+overflow is global routing's count over the adjusted capacity, DRC is the
+router's count, and area is the routed standard-cell area.
