@@ -90,10 +90,9 @@ constant loads, so after stitching the tie net kept the port's name, and a
 netlist written from the layout joins the two by name. The scan stitch now
 renames such a net (commit f0cf5ab).
 
-Fix for the next run: M6 straps at every other M5 pitch (10.8 um), which
-frees half of the grid's M6 share over the banks, and a repair of signal
-slew after routing only if the global routes still detour. The flow's own
-IR estimate leaves margin for that.
+The first fix tried, half the M6 straps, did not lower the overflow (run
+grt-m6half), so the demand for east-west tracks across the banks is the
+cause, not the grid.
 
 Late change groundwork
 ======================
