@@ -2,9 +2,9 @@
 .. 2026-12-21-grt-m6half.rst    Half the M6 straps, judged at global route
 .. =============================================================================
 
-===============================================
+================================================
 Run grt-m6half: half the M6 straps, global route
-===============================================
+================================================
 
 Run route-lanes3 failed on slew from global routes that detour over the
 bank row, where M6 is the only horizontal layer. This run tested the first

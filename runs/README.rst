@@ -25,6 +25,7 @@ figure.
    early-lanes3  0eccc9e  early sign-off, 3_3      --        --        --    --        --   --
    mutants-3     0eccc9e  mutants, 25 of 30        --        --        --    --        --   --
    route-lanes3  c4582ae  GDS, partial sign-off    +60.1     0         +5.6  2,760     0    20,213
+   grt-m6half    b311895  global route             --        --        --    2,986     --   --
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks;
