@@ -57,7 +57,10 @@ Sign-off
    FAIL  structure    5 of 6 items passed
            fail drivers: 1 nets with drivers that can fight not listed under
                 [[allow]] what = "drivers": scan_out[0]
-   PASS  size, placement, grid
+   PASS  size         2 of 2 items passed
+           pass cells: 86972 cells (at most 1.44e+05), buffers and ties aside
+   PASS  placement, grid, macros (15 of 15), routing (6 of 6)
+   N/A   antenna      the kit has no antenna rules
 
 .. table:: Extracted slack (ps)
 
@@ -118,6 +121,6 @@ between the repair target and sign-off. For transition, the base should
 repair to 98 ps (a slew margin of 30%), so that the 100 ps limit costs the
 change little, once the detours are gone.
 
-Not run: drc, lvs, power, ir, gatesim, equiv, rtl, crossings, antenna (the
-kit has none), coverage, and the sign-off's routing and macros checks,
-which had not ended when this record was written.
+Not run: drc, lvs, power, ir, gatesim, equiv, rtl, crossings, corners,
+parasitics, sdc, constrained, exceptions and coverage on the routed
+database.
