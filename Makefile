@@ -76,7 +76,7 @@ four-state:
 # ------------------------------------------------------------------------------
 
 signoff-function:
-	signoff run signoff/jhd_slice.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function
+	signoff run signoff/jhd_slice.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/function
 
 PLACED_DEF = $(RESULTS)/$(CI_STAGE).def
 

@@ -26,6 +26,7 @@ figure.
    mutants-3     0eccc9e  mutants, 25 of 30        --        --        --    --        --   --
    route-lanes3  c4582ae  GDS, partial sign-off    +60.1     0         +5.6  2,760     0    20,213
    grt-m6half    b311895  global route             --        --        --    2,986     --   --
+   coverage-1    28d21c9  coverage                 --        --        --    --        --   --
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks;
