@@ -86,7 +86,7 @@ signoff-early: flow-ci
 # Whole sign-off from a clean checkout: the layout to GDS, the command, then
 # the own checks. Every step runs; the target fails if any of them failed.
 signoff:
-	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final
+	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final flow-def
 	status=0; \
 	signoff run signoff/jhd_slice.toml -j $(JOBS) --out $(BUILD)/signoff/jhd_slice || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --threads $(THREADS) || status=1; \

@@ -74,3 +74,7 @@ export JHD_SDC                = $(SDC_FILE)
 # 10 ps uncertainty, and 10 ps for the gap between estimated and extracted
 # wires at the fast corner.
 export HOLD_SLACK_MARGIN = 15
+
+# Slew is repaired 30% inside the 140 ps limit, to 98 ps, so that the late
+# change's 100 ps limit costs few cells (counts in run route-lanes3).
+export SLEW_MARGIN = 30

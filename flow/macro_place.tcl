@@ -154,3 +154,94 @@ foreach inst [port_flops $block] {
     $port_group addInst $inst
 }
 puts "South band: [llength [$port_group getInsts]] port flops held within $south_band um of the pins"
+
+# ------------------------------------------------------------------------------
+# Crossbar below the bank row
+# ------------------------------------------------------------------------------
+
+# Over the banks only M5 to M7 are free, and M6 is the one horizontal layer
+# there. Left free, the placer drew each bank's read register toward the
+# crossbar's centre, up to 200 um from its bank, and put the crossbar's gates
+# and reader registers in the channels, so that the crossbar's wires ran
+# east-west over the banks (run route-lanes3). Holding only the read
+# registers in the channels moved the overflow to the channels' lower half
+# (run fence-test-1). The crossbar as a whole, from the read registers
+# through its gates to the reader registers, is therefore held below the
+# row: the banks' outputs then leave the channels southward on vertical
+# layers, and the crossbar runs east-west under the row (run fence-test-2).
+set ::jhd_dbu $dbu
+proc um {value} { return [expr {round($value * $::jhd_dbu)}] }
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master isSequential]
+                  || [string match ICG* [$master getName]]}]
+}
+
+# The crossbar's gates: the fan-in of the reader registers, back to the read
+# registers and the other registers that steer them.
+proc crossbar_cone {block} {
+    set cone [dict create]
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[string first "u_bank_array.g_response" [$inst getName]] == 0} {
+            lappend front $inst
+        }
+    }
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach source [$net getITerms] {
+                    if {![$source isOutputSignal]} continue
+                    set driver [$source getInst]
+                    if {[is_register $driver] || [dict exists $cone [$driver getName]]} continue
+                    dict set cone [$driver getName] $driver
+                    lappend next $driver
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $cone]
+}
+
+set below [odb::dbRegion_create $block crossbar]
+odb::dbBox_create $below [um [expr {$core_x + $bank_x0}]] [um [expr {$core_y + $south_band}]] \
+    [um [expr {$core_x + $bank_x0 + $bank_row}]] [um [expr {$core_y + $bank_y - $halo}]]
+$below setRegionType INCLUSIVE
+set crossbar [odb::dbGroup_create $below crossbar]
+
+# Read registers and their clock gates: 129 cells a bank. Names keep the
+# netlist's escaped brackets.
+for {set b 0} {$b < 8} {incr b} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first "u_bank_array.g_bank\\\[$b\\\].data" $name] == 0
+                || [string first "u_bank_array.g_bank\\\[$b\\\].u_data_gate." $name] == 0} {
+            $crossbar addInst $inst
+            incr count
+        }
+    }
+    if {$count != 129} {
+        error "Bank $b: $count read register cells found, 129 expected"
+    }
+}
+
+# Reader registers, their valid flags and clock gates
+set readers 0
+foreach inst [$block getInsts] {
+    if {[string first "u_bank_array.g_response" [$inst getName]] == 0} {
+        $crossbar addInst $inst
+        incr readers
+    }
+}
+set gates [crossbar_cone $block]
+foreach inst $gates {
+    $crossbar addInst $inst
+}
+puts "Crossbar below the row: 1032 read register cells, $readers reader register cells, [llength $gates] gates"
