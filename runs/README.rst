@@ -27,6 +27,8 @@ figure.
    route-lanes3  c4582ae  GDS, partial sign-off    +60.1     0         +5.6  2,760     0    20,213
    grt-m6half    b311895  global route             --        --        --    2,986     --   --
    coverage-1    28d21c9  coverage                 --        --        --    --        --   --
+   fence-test-1  dfd4c6d  global route             --        --        --    7,237     --   --
+   fence-test-2  bc5213d  GDS, flow report         +31.9     0         --    966       0    --
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks;
@@ -35,4 +37,8 @@ after stock placement it was -409.6 ps (TNS -128,891 ps) at four lanes and
 overflow is the global-route estimate on the placed design. For
 route-lanes3 the slack is extracted sign-off slack, hold is the worst at FF,
 overflow is global routing's count over the adjusted capacity, DRC is the
-router's count, and area is the routed standard-cell area.
+router's count, and area is the routed standard-cell area. For
+fence-test-1 the overflow is the inclusive variant's (the exclusive one gave 5,195);
+its commit is the base that the tested script change was made on. For
+fence-test-2 the slack is the flow's own report on its extraction, for the
+kept variant, whose script the commit holds.
