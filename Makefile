@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clean
 
 all: sim
 
@@ -26,6 +26,7 @@ help:
 	@echo "signoff-function sign-off groups lock, design and bench"
 	@echo "ci               everything that CI runs"
 	@echo "signoff          the whole sign-off from a clean checkout"
+	@echo "late-change-counts  slew and hold counts for the late change, after signoff"
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -92,7 +93,22 @@ signoff:
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --threads $(THREADS) || status=1; \
 	$(PYTHON) scripts/check_cells.py --def $(RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) late-change-counts || status=1; \
 	exit $$status
+
+# What the late change will repair, on the routed slice with the sign-off's
+# parasitics, at FF and SS
+SIGNOFF_OUT = $(BUILD)/signoff/jhd_slice
+
+late-change-counts:
+	@for corner in FF SS; do \
+	    log=$(BUILD)/late_change_$$corner.log; \
+	    JHD_DEF=$(RESULTS)/6_final.def JHD_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef JHD_CORNER=$$corner \
+	        JHD_SDC=constraints/jhd_slice.sdc openroad -exit -no_init -threads 1 scripts/late_change_counts.tcl \
+	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    grep -q "^COUNTS DONE" $$log || { echo "late change counts at $$corner: no end line"; exit 1; }; \
+	    grep "^COUNT " $$log; \
+	done
 
 ci: model-test four-state signoff-function flow-ci flow-equiv signoff-early
 
