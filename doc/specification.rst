@@ -442,8 +442,8 @@ logic that drives them.
    ==========================  ===============================  =========================================
    west edge                   skim table, both index macros,   skim and dispatch lie between them and
                                pins east                        the banks
-   north edge, centre          eight banks in four back-to-     bank registers in the channels, crossbar
-                               back pairs, 20 um channels       centred under the row
+   north edge, centre          eight banks in four back-to-     crossbar, read and reader registers in
+                               back pairs, 20 um channels       a region under the row
    north-east                  lane tables, facing pairs        lanes between crossbar and reorder
    south-east                  both reorder macros facing       short write and read paths, near the
                                across a channel                 egress pins
@@ -451,7 +451,14 @@ logic that drives them.
 
 The bank channels are 20 um rather than the plan's 16 um, because the
 global router's estimate at 16 um left 4,305 tracks over 115% on the first
-floorplan. The grid has M1 and M2 rails, M5 and M6 straps and M7 straps,
+floorplan. The plan put the bank registers in the channels. Over the banks
+only M5 to M7 are free, and M6 is the one horizontal layer there, so
+registers and crossbar gates in the channels sent the crossbar's wires
+east-west over the banks. The banks' read registers, the crossbar's gates
+(the fan-in of the reader registers, 2,712 gates) and the reader registers
+are therefore held in one placement region under the row, and the banks'
+outputs reach it on vertical layers. This took the global router's
+overflow from 2,760 to 966 tracks (runs fence-test-1 and fence-test-2). The grid has M1 and M2 rails, M5 and M6 straps and M7 straps,
 with the supply pins on M7. The macros' M4 supply stripes are joined by the
 M5 straps over them. Signals route on M2 to M7.
 
