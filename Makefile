@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts internal-checks clean
 
 all: sim
 
@@ -23,6 +23,7 @@ help:
 	@echo "lint             lint the RTL"
 	@echo "sim              build the bench and run every bench run"
 	@echo "sim-NAME         run +test=NAME only"
+	@echo "internal-checks  the bench runs inside white-box checks"
 	@echo "signoff-function sign-off groups lock, design and bench"
 	@echo "ci               everything that CI runs"
 	@echo "signoff          the whole sign-off from a clean checkout"
@@ -64,6 +65,26 @@ sim: $(SIM_DIR)/Vjhd_slice_tb
 
 sim-%: $(SIM_DIR)/Vjhd_slice_tb
 	$(SIM_DIR)/Vjhd_slice_tb +test=$* +period_ns=1.111
+
+# The bench again, inside white-box checks of the arbitration, checkpoints
+# and clock gates. The sign-off builds its bench against flat netlists, where
+# these hierarchical names do not exist, so the checks run here only.
+INTERNAL_DIR := $(BUILD)/internal
+
+$(INTERNAL_DIR)/Vjhd_internal_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) tb/internal_checks.sv
+	mkdir -p $(INTERNAL_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module jhd_internal_tb \
+	  -Mdir $(INTERNAL_DIR)/obj -o ../Vjhd_internal_tb $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
+	  tb/internal_checks.sv >$(INTERNAL_DIR)/build.log 2>&1 || (tail -30 $(INTERNAL_DIR)/build.log; exit 1)
+
+internal-checks: $(INTERNAL_DIR)/Vjhd_internal_tb
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(INTERNAL_DIR)/$$(echo $$run | tr -c 'A-Za-z0-9_=\n' '_').log; \
+	  timeout 300 $(INTERNAL_DIR)/Vjhd_internal_tb $$args +period_ns=1.111 >$$log 2>&1; \
+	  last=$$(grep -v "^- " $$log | tail -1); echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -110,7 +131,7 @@ late-change-counts:
 	    grep "^COUNT " $$log; \
 	done
 
-ci: model-test four-state signoff-function flow-ci flow-equiv signoff-early
+ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early
 
 -include tools/flow.mk
 
