@@ -767,11 +767,22 @@ def case_bits(summary):
 def case_stall(summary):
     rng = random.Random(707)
     streams = [RingStream(0), RingStream(1)]
+
+    # At the reset interval a 4:2:0 subsegment is 12 blocks, exactly what a
+    # lane holds, so the first three fill the lanes during the start stall.
+    lead_blocks = encode.synthetic_blocks(random.Random(717), encode.YUV420, 12, "high")
+    lead = encode.encode_image(encode.YUV420, lead_blocks)
+    streams[0].image(lead, note="4:2:0, reset checkpoint interval")
+
     for ring, mcus, restart in ((0, 700, 0), (1, 650, 4)):
         blocks = [encode.synthetic_block(rng, rng.choice(("flat", "dc"))) for _ in range(mcus)]
         streams[ring].image(encode.encode_image(encode.GRAY, blocks, restart=restart), interval=1,
                             note="%d tiny MCUs, checkpoint 1, restart %d" % (mcus, restart))
-    write_case("stall", streams, summary)
+    images, _ = write_case("stall", streams, summary)
+    if images[0][0].interval * len(lead.layout.components) != 12 or lead.blocks_total() < 36:
+        raise CrossCheckError("stall: first image does not fill three lanes at the reset interval")
+    held_symbols = sum(len(encode.block_tokens(block)) for block in lead_blocks[:36])
+    print("  first 36 of %d blocks: %d symbols" % (lead.blocks_total(), held_symbols))
 
 
 def case_workload(summary):
@@ -897,9 +908,12 @@ it serves.
                    intervals 2 and 4 on each ring, with equal outputs
    ``bits``        a low-detail grayscale and a high-detail 4:4:4 image, each    R1
                    larger than a ring
-   ``stall``       700 and 650 grayscale MCUs of a DC and an EOB symbol at       R3, R12
-                   checkpoint interval 1, restart 4 on ring 1, so that the
-                   index fills when the egress is held
+   ``stall``       first a 4:2:0 image of 12 high-detail MCUs on ring 0, at      R3, R12
+                   the reset checkpoint interval, so subsegments of 12 blocks,
+                   which the stall run sends alone; then 700 and 650 grayscale
+                   MCUs of a DC and an EOB symbol at checkpoint interval 1,
+                   restart 4 on ring 1, so that the index fills when the egress
+                   is held
    ``workload``    four images larger than a ring, split evenly between the      R1, R3,
                    rings by symbol count: low-detail grayscale and 4:4:4 on      R9
                    ring 0, two 4:2:0 (one with restart 8) on ring 1, at least
@@ -937,9 +951,9 @@ README_TAIL = """\
 
 The sign-off's mutant check left the survivors below. Those that change
 what the ports show now fail a bench run. The others change no port, or
-change only where checkpoints fall or the order and timing of bank
-accesses, which the interface leaves free. No case can show them without a
-check that the documents do not give, so they stay listed as survivors.
+only the order and timing of bank accesses, which the interface leaves
+free. No case can show them without a check that the documents do not
+give, so they stay listed as survivors.
 
 .. table:: Survivors
 
@@ -966,9 +980,11 @@ check that the documents do not give, so they stay listed as survivors.
                                             started at 0 it holds none, and both give the same
                                             output and cycle counts in ``+test=errors``, because
                                             the lane's own holder is already in place.
-   reset interval of ring 0    none         Only the checkpoints move, and the output never
-   is 3 instead of 2                        depends on the interval. The ``+test=workload``
-                                            figure rises from 966 to 994.
+   reset interval of ring 0    ``stall``    Fails the held-block check. The first image's
+   is 3 instead of 2                        subsegments grow to 18 blocks, more than a lane
+                                            holds, so the egress stops after 13 of the 36
+                                            blocks that must leave back to back once the
+                                            start stall ends. The output is unchanged.
    over-fill check at code     none         An over-fill at length 5 always over-fills length 6,
    length 5 removed                         whose check still marks the table bad.
    ==========================  ===========  ====================================================

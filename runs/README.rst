@@ -30,6 +30,7 @@ figure.
    fence-test-1  dfd4c6d  global route             --        --        --    7,237     --   --
    fence-test-2  bc5213d  GDS, flow report         +31.9     0         --    966       0    --
    mutants-4     56f3e35  mutants, 25 of 30        --        --        --    --        --   --
+   mutants-5     94fe477  mutants, 26 of 30        --        --        --    --        --   --
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks;
