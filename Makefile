@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts internal-checks clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks clean
 
 all: sim
 
@@ -28,6 +28,7 @@ help:
 	@echo "ci               everything that CI runs"
 	@echo "signoff          the whole sign-off from a clean checkout"
 	@echo "late-change-counts  slew and hold counts for the late change, after signoff"
+	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -115,6 +116,7 @@ signoff:
 	$(PYTHON) scripts/check_cells.py --def $(RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) late-change-counts || status=1; \
+	$(MAKE) clock-tree-report || status=1; \
 	exit $$status
 
 # What the late change will repair, on the routed slice with the sign-off's
@@ -129,6 +131,18 @@ late-change-counts:
 	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
 	    grep -q "^COUNTS DONE" $$log || { echo "late change counts at $$corner: no end line"; exit 1; }; \
 	    grep "^COUNT " $$log; \
+	done
+
+# Clock insertion delay and skew at the registers, port registers and
+# memories, at every corner
+clock-tree-report:
+	@for corner in SS TT FF; do \
+	    log=$(BUILD)/clock_tree_$$corner.log; \
+	    JHD_DEF=$(RESULTS)/6_final.def JHD_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef JHD_CORNER=$$corner \
+	        JHD_SDC=constraints/jhd_slice.sdc openroad -exit -no_init -threads 1 scripts/clock_tree_report.tcl \
+	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    grep -q "^CLOCK DONE" $$log || { echo "clock tree report at $$corner: no end line"; exit 1; }; \
+	    grep "^CLOCK \|^OFFSET \|^PORTS " $$log; \
 	done
 
 ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early
