@@ -43,6 +43,7 @@ The table lists every finding with its severity and coverage.
         parser                                                 ended by ``tlast``
    R6   Flow SDC with ``scan_en`` fixed hid shift    serious   flow SDC leaves ``scan_en`` free,       sign-off slack in ``shift`` at the
         hold paths or all gated registers                      sign-off modes fix it                   fast corner; scan shift simulation
+                                                                                                       (run full-pass-1)
    R7   An 11-bit predictor of 1500 read back as     serious   DC modulo 2^11, sign-extended, in       run ``dc_walk`` (intervals 2 and 4,
         -548 made output depend on the interval                skim, lanes and model                   same expected output)
    R8   Asynchronous reset assertion contradicted    minor     both edges synchronized, latencies      run ``reset``

@@ -404,6 +404,9 @@ register.
                                                           bank row
    ========  ===========================================  ===========================
 
+The slice is signed off as one flat level with no hardened partition, so
+the timing of the level is the flat timing of the whole block.
+
 The macros' 218 ps clock-to-output and 50 ps setup are typical figures,
 derated by 10% in sign-off. After placement with ideal clocks the worst
 stage A path (skim, clean byte buffer to the table macro's address) needed
@@ -472,3 +475,18 @@ skew and an 80 ps sink slew at the slow corner, which keeps the clock-pin
 slew under 60 ps at the typical corner. The constraints are read again
 after the tree so that the port budgets follow the mean arrival, and hold
 is repaired with 15 ps of margin over the 5 ps uncertainty.
+
+In run full-pass-1 the clock tree report gave the nominal insertion delays
+below. The port registers lie within 28.5 ps of the mean arrival of all
+registers at SS, the memory clock pins within 29.4 ps, and the worst
+clock-pin slew at TT is 43.7 ps.
+
+.. table:: Clock insertion delay at SS (run full-pass-1)
+
+   ==============  ======  ==============================
+   Sinks           Count   Least / mean / most (ps)
+   ==============  ======  ==============================
+   registers       28,915  350.1 / 378.8 / 440.1
+   port registers  412     350.3 / 377.0 / 396.0
+   memories        16      374.8 / 392.0 / 408.2
+   ==============  ======  ==============================

@@ -30,7 +30,8 @@ figure.
    fence-test-1  dfd4c6d  global route             --        --        --    7,237     --   --
    fence-test-2  bc5213d  GDS, flow report         +31.9     0         --    966       0    --
    mutants-4     56f3e35  mutants, 25 of 30        --        --        --    --        --   --
-   mutants-5     94fe477  mutants, 26 of 30        --        --        --    --        --   --
+   mutants-5     86c024a  mutants, 26 of 30        --        --        --    --        --   --
+   full-pass-1   94fe477  GDS, whole sign-off      +8.3      0         +5.4  821       0    19,974
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks;
@@ -43,4 +44,6 @@ router's count, and area is the routed standard-cell area. For
 fence-test-1 the overflow is the inclusive variant's (the exclusive one gave 5,195);
 its commit is the base that the tested script change was made on. For
 fence-test-2 the slack is the flow's own report on its extraction, for the
-kept variant, whose script the commit holds.
+kept variant, whose script the commit holds. For full-pass-1 the figures are read as for
+route-lanes3, DRC being the router's count (the sign-off's deck found no
+judged marker).
