@@ -7,7 +7,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder, named by its
-date and run name. The table below gives the stage each run reached and its
+date and run name. ``signoff.csv`` is generated: ``signoff run
+signoff/jhd_slice.toml --record`` writes the main figures of a whole
+sign-off run there, and later runs must stay within 2% of them. It was
+written by the record run of full-pass-1, at commit 9c0a982. The table below gives the stage each run reached and its
 main figures. Slack figures are at the slow corner (SS, 0.63 V, 100 C)
 unless a record says otherwise; a dash means the stage did not produce the
 figure.
