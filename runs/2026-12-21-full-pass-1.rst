@@ -71,6 +71,21 @@ The other groups passed: lock, design, size, placement, bench, grid,
 coverage, crossings, equiv, parasitics, corners, macros, rtl, power,
 routing, exceptions, constrained, sdc and goals.
 
+The rows of ``signoff/pending`` were then removed, the bench's held-block
+check caught one more mutant (run mutants-5), and the whole sign-off ran
+again with ``--record`` on commit 9c0a982, on the same routed database. It
+took 2,546 s and wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 94 s
+   PASS  electrical   13 of 13 items passed, 557 s
+   PASS  clocks       10 of 10 items passed, 1576 s
+   PASS  mutants      2 of 2 items passed, 2546 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jhd_slice: 28 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
 The extracted slack of every mode and corner is given in the table below,
 in ps.
 

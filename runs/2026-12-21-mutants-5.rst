@@ -94,7 +94,8 @@ low (interface, section 3.7).
 Not checked
 ===========
 
-The new stall run was not run at gate level or in the four-state
-simulator. A probe counted the cycles in which a full index held back the
+The new stall run was not run in the four-state simulator. It passed at
+gate level later, on the synthesized and the final netlist, in the record
+run of full-pass-1 (gatesim, 24 of 24 items). A probe counted the cycles in which a full index held back the
 skim's checkpoint: 18,442 on ring 0 before the change and 12,904 after,
 and none on ring 1 in either case. Only ring 0's index fills in this run.

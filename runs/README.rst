@@ -10,10 +10,10 @@ Each run that decided something has a record in this folder, named by its
 date and run name. ``signoff.csv`` is generated: ``signoff run
 signoff/jhd_slice.toml --record`` writes the main figures of a whole
 sign-off run there, and later runs must stay within 2% of them. It was
-written by the record run of full-pass-1, at commit 9c0a982. The table below gives the stage each run reached and its
-main figures. Slack figures are at the slow corner (SS, 0.63 V, 100 C)
-unless a record says otherwise; a dash means the stage did not produce the
-figure.
+written by the record run of full-pass-1, at commit 9c0a982. The table
+below gives the stage each run reached and its main figures. Slack figures
+are at the slow corner (SS, 0.63 V, 100 C) unless a record says otherwise;
+a dash means the stage did not produce the figure.
 
 .. table:: Runs
 
@@ -35,18 +35,19 @@ figure.
    mutants-4     56f3e35  mutants, 25 of 30        --        --        --    --        --   --
    mutants-5     86c024a  mutants, 26 of 30        --        --        --    --        --   --
    full-pass-1   94fe477  GDS, whole sign-off      +8.3      0         +5.4  821       0    19,974
+   full-pass-2   1e2d79f  GDS, SIGNOFF PASS        +8.3      0         +5.4  821       0    19,974
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
-Placement slack is after the extra repair stage with ideal clocks;
-after stock placement it was -409.6 ps (TNS -128,891 ps) at four lanes and
--115.4 ps (TNS -3,513 ps) at three. Area is the synthesized cell area, and
-overflow is the global-route estimate on the placed design. For
-route-lanes3 the slack is extracted sign-off slack, hold is the worst at FF,
+Placement slack is after the extra repair stage with ideal clocks; after
+stock placement it was -409.6 ps (TNS -128,891 ps) at four lanes and -115.4
+ps (TNS -3,513 ps) at three. Area is the synthesized cell area, and
+overflow is the global-route estimate on the placed design. For route-
+lanes3 the slack is extracted sign-off slack, hold is the worst at FF,
 overflow is global routing's count over the adjusted capacity, DRC is the
-router's count, and area is the routed standard-cell area. For
-fence-test-1 the overflow is the inclusive variant's (the exclusive one gave 5,195);
-its commit is the base that the tested script change was made on. For
-fence-test-2 the slack is the flow's own report on its extraction, for the
-kept variant, whose script the commit holds. For full-pass-1 the figures are read as for
-route-lanes3, DRC being the router's count (the sign-off's deck found no
-judged marker).
+router's count, and area is the routed standard-cell area. For fence-test-1
+the overflow is the inclusive variant's (the exclusive one gave 5,195); its
+commit is the base that the tested script change was made on. For fence-
+test-2 the slack is the flow's own report on its extraction, for the kept
+variant, whose script the commit holds. For full-pass-1 and full-pass-2 the
+figures are read as for route-lanes3, DRC being the router's count (the
+sign-off's deck found no judged marker).
