@@ -490,3 +490,6 @@ clock-pin slew at TT is 43.7 ps.
    port registers  412     350.3 / 377.0 / 396.0
    memories        16      374.8 / 392.0 / 408.2
    ==============  ======  ==============================
+
+The 19,348 registers behind clock gates arrive 13.9 ps later on average
+than the 9,567 without one at SS (run full-pass-2).

@@ -63,6 +63,28 @@ the figures of run full-pass-1, and ``make signoff`` exited 0.
    CLOCK memories       SS     16   374.8   392.0   408.2   33.4
    OFFSET memories       SS   29.4
 
+Clock gates
+===========
+
+The clock tree report then gained two groups, the registers behind a clock
+gate and those without one, and ran again on this run's database and
+parasitics (commit of this change). The other groups came out as before.
+
+.. table:: Gated and free registers (ps)
+
+   ===============  ======  =========================  =========================
+   Sinks            Count   SS least / mean / most     FF least / mean / most
+   ===============  ======  =========================  =========================
+   gated registers  19,348  354.4 / 383.4 / 440.1      208.1 / 234.7 / 258.5
+   free registers   9,567   350.1 / 369.5 / 398.2      205.9 / 227.5 / 256.7
+   ===============  ======  =========================  =========================
+
+The gated branches arrive 13.9 ps later on average than the free ones at
+SS, 9.5 ps at TT and 7.2 ps at FF. The spread within the gated group (85.7
+ps at SS) is wider than within the free group (48.1 ps), and its latest
+register lies 61.3 ps after the mean of all registers. No target of the
+specification bounds that skew, and setup and hold pass with it.
+
 Not done
 ========
 

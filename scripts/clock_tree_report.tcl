@@ -5,8 +5,9 @@
 # Clock arrival at the register clock pins of the routed slice at one corner,
 # with the extracted parasitics and the functional mode's constraints, and
 # without the on-chip variation derates, so that the figures are nominal
-# insertion delays. Three groups are reported: every register, the port
-# registers and the memory clock pins.
+# insertion delays. Five groups are reported: every register, the port
+# registers, the memory clock pins, and the registers behind a clock gate
+# and those without one.
 #
 # openroad -exit -no_init clock_tree_report.tcl, with
 #   JHD_DEF      routed DEF (6_final.def)
@@ -129,6 +130,45 @@ foreach name $port_registers {
     lappend port_pins "$name/CLK"
 }
 
+# Gated registers: a clock gate lies between the register and the root.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set gated_pins {}
+set free_pins {}
+foreach name $register_pins {
+    set net [[[ord::get_db_block] findITerm $name] getNet]
+    set gated 0
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set gated 1
+            break
+        }
+        if {![is_repeater $driver]} {
+            error "clock of $name passes [$driver getName], neither a repeater nor a clock gate"
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    if {$gated} {
+        lappend gated_pins $name
+    } else {
+        lappend free_pins $name
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Arrivals
 # ------------------------------------------------------------------------------
@@ -150,7 +190,8 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set groups [list registers $register_pins port_registers $port_pins memories $memory_pins]
+set groups [list registers $register_pins port_registers $port_pins memories $memory_pins \
+    gated_registers $gated_pins free_registers $free_pins]
 set all_mean ""
 dict for {group names} $groups {
     if {[llength $names] == 0} {
@@ -167,9 +208,9 @@ dict for {group names} $groups {
     foreach value $values {
         set offset [expr {max($offset, abs($value - $all_mean))}]
     }
-    puts [format "CLOCK %-14s %s %6d %7.1f %7.1f %7.1f %6.1f" $group $corner [llength $values] \
+    puts [format "CLOCK %-15s %s %6d %7.1f %7.1f %7.1f %6.1f" $group $corner [llength $values] \
         $low $average $high [expr {$high - $low}]]
-    puts [format "OFFSET %-14s %s %6.1f" $group $corner $offset]
+    puts [format "OFFSET %-15s %s %6.1f" $group $corner $offset]
 }
 puts "PORTS traced $traced, through logic [llength $untraced]: [lsort $untraced]"
 puts "CLOCK DONE"
