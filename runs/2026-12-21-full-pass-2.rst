@@ -68,7 +68,7 @@ Clock gates
 
 The clock tree report then gained two groups, the registers behind a clock
 gate and those without one, and ran again on this run's database and
-parasitics (commit of this change). The other groups came out as before.
+parasitics, with the script of commit 78f38cd. The other groups came out as before.
 
 .. table:: Gated and free registers (ps)
 
@@ -92,6 +92,16 @@ The sign-off's limits on what it checks stand as in run full-pass-1: DRC
 on 140 of 697 windows, LVS without device extraction, the memories as
 black boxes, equivalence with ``scan_en`` at 0, and power without glitches.
 To widen the DRC sample, the drc check ran again on the GDS of this run
-with ``--only drc --seed 2``, which draws another 140 windows. It passed in
-949 s, with 0 judged markers and 72,910 markers in 14 rules that stock
-blocks break too.
+with ``--only drc --seed N`` for N from 2 to 5, each drawing another 140
+windows. All four passed, with 0 judged markers.
+
+.. code-block:: text
+
+   seed 2  PASS  drc  3 of 3 items passed, 949 s  72910 markers in 14 stock rules
+   seed 3  PASS  drc  3 of 3 items passed, 879 s  74190 markers in 13 stock rules
+   seed 4  PASS  drc  3 of 3 items passed, 873 s  71686 markers in 12 stock rules
+   seed 5  PASS  drc  3 of 3 items passed, 803 s  71882 markers in 13 stock rules
+
+The draws may overlap, and the number of distinct windows that the five
+draws covered was not counted, so part of the die has still not been
+checked against the deck.
