@@ -22,9 +22,12 @@ level owns M8 and M9.
 =========================
 
 The port budgets below count from the mean clock arrival at the block's
-port registers, as the sign-off's port check measures them. Every input
-goes straight into a flip-flop and every output comes from one, so the
-spine sees one register stage on each side.
+port registers, as the sign-off's port check measures them. Every output
+comes straight from a flip-flop and every input but ``m_axis_tready`` goes
+straight into one. ``m_axis_tready`` reaches only the load enables of the
+egress registers, through a few gates, so the spine sees one register stage
+on each side. That input is the slice's worst setup path at SS (run
+full-pass-1).
 
 .. table:: Port budgets in function mode
 
