@@ -216,3 +216,47 @@ flow-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 FOUR_STATE_SIM    = poppy sim -f {files} --top {top} --seed {seed}
 FOUR_STATE_RANDOM = --two-state=random:{seed} --two-state-module jhd_slice
+
+# ------------------------------------------------------------------------------
+# Late change: ECO on the signed-off routed database (laypnr)
+# ------------------------------------------------------------------------------
+
+# The ECO is a variant of its own, which starts from copies of the base's
+# 6_final files and the sign-off's parasitics of them, and writes 6_1_fill.
+# The stock stages then give its final report, netlist, DEF and GDS. The
+# stock run target does not pass the script's exit status, so the end line
+# of its log decides.
+include $(JHD_ROOT)/eco/config.mk
+
+ECO_RESULTS  = $(FLOW_BUILD)/results/asap7/jhd_slice/eco
+ECO_LOG      = $(FLOW_BUILD)/logs/asap7/jhd_slice/eco/6_0_eco.log
+ECO_SPEF_DIR ?= $(JHD_ROOT)/build/signoff/jhd_slice/parasitics
+
+# The repair itself runs in laypnr's own routed repair.
+export JHD_ECO_REPAIR_TCL = $(JHD_ROOT)/tools/eco_repair.tcl
+
+.PHONY: flow-eco
+
+flow-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	rm -f $(ECO_LOG) $(ECO_RESULTS)/6_1_fill.odb
+	JHD_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef JHD_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef \
+	    $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(JHD_ROOT)/eco/late_change.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
+	grep "^ECO " $(ECO_LOG)
+	grep -q "^ECO DONE" $(ECO_LOG)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# The ECO's routed netlist against the unchanged RTL, as in flow-equiv
+ECO_EQUIV_DIR = $(FLOW_BUILD)/equiv-eco
+
+.PHONY: flow-eco-equiv
+
+flow-eco-equiv:
+	mkdir -p $(ECO_EQUIV_DIR)
+	cd $(ECO_RESULTS) && JHD_NETLIST_STAGE=6_final JHD_NETLIST_FILE=$(ECO_EQUIV_DIR)/routed.v \
+	    laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_netlist.tcl > $(ECO_EQUIV_DIR)/netlist.log 2>&1
+	$(MAKE) -f $(JHD_ROOT)/tools/flow.mk flow-equiv EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_NETLIST=$(ECO_EQUIV_DIR)/routed.v
