@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks eco signoff-eco late-change-check clean
 
 all: sim
 
@@ -29,6 +29,8 @@ help:
 	@echo "signoff          the whole sign-off from a clean checkout"
 	@echo "late-change-counts  slew and hold counts for the late change, after signoff"
 	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
+	@echo "eco              the late change on the signed-off routed slice, after signoff"
+	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -117,6 +119,8 @@ signoff:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) late-change-counts || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # What the late change will repair, on the routed slice with the sign-off's
@@ -131,6 +135,40 @@ late-change-counts:
 	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
 	    grep -q "^COUNTS DONE" $$log || { echo "late change counts at $$corner: no end line"; exit 1; }; \
 	    grep "^COUNT " $$log; \
+	done
+
+# ------------------------------------------------------------------------------
+# Late change: the second stepping
+# ------------------------------------------------------------------------------
+
+# An ECO on the signed-off routed slice, with the sign-off's parasitics of
+# it, then equivalence of its routed netlist with the unchanged RTL. The
+# first stepping's database, scripts and RTL stay as they are.
+ECO_OUT = $(BUILD)/signoff/jhd_slice_eco
+
+eco: flow-eco flow-eco-equiv
+
+# The second stepping's sign-off and the own checks on its layout. The
+# sign-off judges its limits through jhd_slice_eco.sdc; the signal-net
+# transition limit is also checked here, clock network aside.
+signoff-eco:
+	status=0; \
+	signoff run signoff/jhd_slice_eco.toml -j $(JOBS) --out $(ECO_OUT) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --threads $(THREADS) \
+	    --work $(BUILD)/checks/scan_shift_eco || status=1; \
+	$(PYTHON) scripts/check_cells.py --def $(ECO_RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
+	$(MAKE) late-change-check || status=1; \
+	exit $$status
+
+late-change-check:
+	@for corner in SS FF; do \
+	    log=$(BUILD)/late_change_eco_$$corner.log; \
+	    JHD_DEF=$(ECO_RESULTS)/6_final.def JHD_SPEF=$(ECO_OUT)/parasitics/$$corner.spef JHD_CORNER=$$corner \
+	        JHD_SDC=constraints/jhd_slice.sdc JHD_SDC_EXTRA=constraints/jhd_slice_eco.sdc JHD_SLEW_LIMIT_PS=100 \
+	        openroad -exit -no_init -threads 1 scripts/late_change_counts.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    grep -q "^COUNTS DONE" $$log || { echo "late change check at $$corner: no end line"; exit 1; }; \
+	    grep "^COUNT \|signal_slew" $$log; \
+	    grep -q "^PASS signal_slew" $$log || exit 1; \
 	done
 
 # Clock insertion delay and skew at the registers, port registers and

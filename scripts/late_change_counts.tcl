@@ -11,14 +11,21 @@
 # and shift paths are both timed.
 #
 # openroad -exit -no_init late_change_counts.tcl, with
-#   JHD_DEF      routed DEF (6_final.def)
-#   JHD_SPEF     extracted parasitics of that layout for the corner
-#   JHD_CORNER   FF or SS
-#   JHD_SDC      constraints/jhd_slice.sdc
-#   FLOW_HOME    the flow's home, for the platform's LEF and Liberty
+#   JHD_DEF            routed DEF (6_final.def)
+#   JHD_SPEF           extracted parasitics of that layout for the corner
+#   JHD_CORNER         FF or SS
+#   JHD_SDC            constraints/jhd_slice.sdc
+#   JHD_SDC_EXTRA      optional: constraints read after it, such as the late
+#                      change's jhd_slice_eco.sdc
+#   JHD_SLEW_LIMIT_PS  optional: judge the signal nets against this limit
+#   FLOW_HOME          the flow's home, for the platform's LEF and Liberty
 #
 # Prints one line per count, "COUNT <name> <corner> <value>", and ends with
 # "COUNTS DONE". Any missing input, unread file or empty design is an error.
+# With a limit it also prints "PASS signal_slew: ..." or "FAIL signal_slew:
+# ..." ahead of the end line. The clock network is left out: the sign-off's
+# timer holds propagated clock pins to the data-path limit, which the
+# specification sets for signal nets only.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(JHD_CORNER)
@@ -56,15 +63,28 @@ read_spef $::env(JHD_SPEF)
 # The constraints set the port budgets from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(JHD_SDC)
+if {[info exists ::env(JHD_SDC_EXTRA)] && $::env(JHD_SDC_EXTRA) ne ""} {
+    if {![file readable $::env(JHD_SDC_EXTRA)]} {
+        error "JHD_SDC_EXTRA: $::env(JHD_SDC_EXTRA) cannot be read"
+    }
+    read_sdc $::env(JHD_SDC_EXTRA)
+}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Transition by net
 # ------------------------------------------------------------------------------
 
+set limit ""
+if {[info exists ::env(JHD_SLEW_LIMIT_PS)] && $::env(JHD_SLEW_LIMIT_PS) ne ""} {
+    set limit $::env(JHD_SLEW_LIMIT_PS)
+}
 set between 0
 set over    0
 set nets    0
+set failing 0
+set worst_net ""
+set worst_slew 0.0
 foreach net [get_nets *] {
     set pins [get_pins -quiet -of_objects $net]
     if {[llength $pins] < 2} continue
@@ -80,8 +100,18 @@ foreach net [get_nets *] {
             set worst $slew
         }
     }
-    if {$clock_net} continue
+    # Trunk nets of the tree reach no register clock pin; the database
+    # marks every net of the clock network.
+    set db_net [sta::sta_to_db_net $net]
+    if {$clock_net || ($db_net ne "NULL" && [$db_net getSigType] eq "CLOCK")} continue
     incr nets
+    if {$worst > $worst_slew} {
+        set worst_slew $worst
+        set worst_net [get_full_name $net]
+    }
+    if {$limit ne "" && $worst >= $limit} {
+        incr failing
+    }
     if {$worst >= 140.0} {
         incr over
     } elseif {$worst >= 100.0} {
@@ -120,4 +150,9 @@ puts "COUNT transition_140_or_more $corner $over"
 puts "COUNT hold_under_5ps $corner $under5"
 puts "COUNT hold_under_10ps $corner $under10"
 puts "COUNT worst_hold_ps $corner [expr {$worst_hold eq {} ? {none under 10} : [format %.1f $worst_hold]}]"
+if {$limit ne ""} {
+    set verdict [expr {$failing ? "FAIL" : "PASS"}]
+    puts [format "%s signal_slew: %d of %d signal nets at or over %s ps at %s (worst %s, %.1f ps)" \
+        $verdict $failing $nets $limit $corner $worst_net $worst_slew]
+}
 puts "COUNTS DONE"
