@@ -493,3 +493,64 @@ clock-pin slew at TT is 43.7 ps.
 
 The 19,348 registers behind clock gates arrive 13.9 ps later on average
 than the 9,567 without one at SS (run full-pass-2).
+
+10. Late change
+===============
+
+The second stepping raises the hold uncertainty from 5 to 10 ps and lowers
+the signal-net transition limit from 140 to 100 ps. The first stepping
+keeps the base figures, and its RTL, constraints and layout scripts stay as
+they are, so ``make signoff`` rebuilds its database unchanged. The change
+is an ECO on that signed-off routed database, ``eco/late_change.tcl``,
+whose result must be equivalent to the unchanged RTL.
+
+The second stepping's constraints are ``constraints/jhd_slice.sdc``
+followed by ``constraints/jhd_slice_eco.sdc`` in every mode. The latter
+sets the 10 ps hold uncertainty and the 100 ps limit on data paths and
+outputs; clock nets keep the 140 ps limit of the first stepping.
+
+The change keeps every cell of the start where it is and as it is:
+memories, registers, the clock tree and all logic. It only adds buffers,
+at most 3% of the start's 127,211 instances, which take free sites. The
+steps are as follows.
+
+1. The start's cells are locked and set dont_touch, and the fill cells are
+   taken out. The placement fences of the port flops and the crossbar are
+   lifted, since they hold only locked cells now.
+2. Each output port net over 80 ps at SS gets a buffer half-way from its
+   driver to its pin. These drivers stand up to 114 um from their pins in
+   full rows, and the repair that follows does not change port nets.
+3. The router's own repair works on extracted parasitics in rounds: slew
+   10% inside the limit, hold 5 ps over the uncertainty, and 12 ps of
+   setup slack kept in the flow's constraints. Each round is routed and
+   extracted again and taken back if it loses.
+4. The start's fill cells come back wherever no new buffer stands, and the
+   gaps get new fill. No start cell may have moved, changed size or gone.
+
+The routed netlist is proved equivalent to the RTL, and the second
+stepping has its own sign-off configuration, ``signoff/jhd_slice_eco.toml``,
+with the same limits, a frozen table that compares the layout with the
+start (ports, pins and their order, outline, logic, clock tree and the
+placement of every start cell), and a goal of at most 3,816 cells added or
+resized.
+
+.. table:: Second stepping against the first (runs full-pass-1 and eco-full-1)
+
+   =============================  =============  =============  ============
+   Figure                         First          Second         Limit
+   =============================  =============  =============  ============
+   Hold uncertainty               5 ps           10 ps          --
+   Setup slack, SS                +8.3 ps        +13.3 ps       0
+   Hold slack, FF                 +5.4 ps        +2.4 ps        0
+   Worst signal-net transition    138.8 ps       under 100 ps   140 / 100 ps
+   Cells added                    --             289            3,816
+   Cells moved or resized         --             0              --
+   Hold buffers, share of area    5.11%          5.11%          10%
+   Power at TT, workload          89.35 mW       89.37 mW       --
+   =============================  =============  =============  ============
+
+The clock trunk ``clknet_2_0_0_clk`` reaches 104.5 ps at SS in both
+steppings. It is a clock net, so the 100 ps limit does not bind it, but
+the sign-off's timer holds a propagated clock's pins to the data-path
+limit; that item stays open with its reason, and the late change check
+holds every signal net to 100 ps in its place.

@@ -36,6 +36,16 @@ a dash means the stage did not produce the figure.
    mutants-5     86c024a  mutants, 26 of 30        --        --        --    --        --   --
    full-pass-1   94fe477  GDS, whole sign-off      +8.3      0         +5.4  821       0    19,974
    full-pass-2   1e2d79f  GDS, SIGNOFF PASS        +8.3      0         +5.4  821       0    19,974
+   eco-1         98dfe0a  ECO, stopped             --        --        --    --        --   --
+   eco-2         98dfe0a  ECO, partial sign-off    -22.5     -65.5     +3.4  --        --   --
+   eco-3         98dfe0a  ECO, partial sign-off    +13.5     0         +1.0  --        --   --
+   eco-4         98dfe0a  ECO, port step only      --        --        --    --        --   --
+   eco-5         98dfe0a  ECO, partial sign-off    +9.0      0         +1.1  --        --   --
+   eco-6         98dfe0a  ECO, router's report     +12.0     0         +3.3  --        --   --
+   eco-7         98dfe0a  ECO, router's report     +11.8     0         +3.2  --        --   --
+   eco-8         98dfe0a  ECO, partial sign-off    +13.3     0         +1.1  --        --   --
+   eco-9         98dfe0a  ECO, router's report     +11.7     0         +5.0  --        --   --
+   eco-full-1    e270253  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -51,3 +61,11 @@ test-2 the slack is the flow's own report on its extraction, for the kept
 variant, whose script the commit holds. For full-pass-1 and full-pass-2 the
 figures are read as for route-lanes3, DRC being the router's count (the
 sign-off's deck found no judged marker).
+
+The eco runs are the late change on the layout of full-pass-2, each on the
+working tree of the commit given, with the script changes that the record
+eco-trials describes; eco-full-1 ran the scripts of commit e270253 and its
+parent. Their hold figures are at FF with 10 ps of uncertainty. "Partial
+sign-off" figures are the sign-off's slack group, "router's report" ones
+the router's own extraction at the end of the ECO, in the flow's
+constraints. Area is the routed standard-cell area.
