@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks eco signoff-eco late-change-check clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks eco signoff-eco late-change-check handoff handoff-views clean
 
 all: sim
 
@@ -31,6 +31,7 @@ help:
 	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
 	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
+	@echo "handoff          hand-off views of both steppings, after signoff"
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -170,6 +171,38 @@ late-change-check:
 	    grep "^COUNT \|signal_slew" $$log; \
 	    grep -q "^PASS signal_slew" $$log || exit 1; \
 	done
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Both steppings, after make signoff: the routed database, GDS, DEF and
+# netlist, the sign-off's parasitics, a timing view for each corner, the
+# abstract and the resolved function-mode constraints. The views come from
+# constraints without the input drivers, since the top level drives the
+# pins itself.
+HANDOFF = $(BUILD)/handoff
+
+handoff:
+	$(MAKE) handoff-views STEPPING=base STEPPING_RESULTS=$(RESULTS) STEPPING_OUT=$(SIGNOFF_OUT) STEPPING_SDC=
+	$(MAKE) handoff-views STEPPING=eco STEPPING_RESULTS=$(ECO_RESULTS) STEPPING_OUT=$(ECO_OUT) \
+	    STEPPING_SDC=constraints/jhd_slice_eco.sdc
+
+handoff-views:
+	@dir=$(HANDOFF)/$(STEPPING); mkdir -p $$dir; \
+	for view in odb gds def v; do cp $(STEPPING_RESULTS)/6_final.$$view $$dir/jhd_slice.$$view || exit 1; done; \
+	grep -v '^set_driving_cell' constraints/jhd_slice.sdc > $$dir/views_base.sdc; \
+	sdc="$(CURDIR)/$$dir/views_base.sdc $(if $(STEPPING_SDC),$(CURDIR)/$(STEPPING_SDC))"; \
+	cp constraints/jhd_slice.sdc $(STEPPING_SDC) $$dir/; \
+	for corner in SS TT FF; do \
+	    cp $(STEPPING_OUT)/parasitics/$$corner.spef $$dir/jhd_slice_$$corner.spef || exit 1; \
+	    log=$$dir/views_$$corner.log; \
+	    JHD_DEF=$$dir/jhd_slice.def JHD_SPEF=$$dir/jhd_slice_$$corner.spef JHD_CORNER=$$corner \
+	        JHD_VIEW_SDC="$$sdc" JHD_VIEW_DIR=$$dir \
+	        openroad -exit -no_init -threads $(THREADS) flow/write_views.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    grep -q "^VIEWS DONE $$corner" $$log || { echo "views at $$corner: no end line"; exit 1; }; \
+	done; \
+	ls $$dir
 
 # Clock insertion delay and skew at the registers, port registers and
 # memories, at every corner

@@ -79,3 +79,25 @@ top grid must stay within what the block's run record leaves of the 2%.
 Scan has eight chains from ``scan_in[c]`` to ``scan_out[c]``, shifted with
 ``scan_en`` high at up to 100 MHz. Every hop inverts, since the scan flop
 has only an inverting output.
+
+6. Steppings and hand-off views
+===============================
+
+The first stepping tapes out at the base figures. The second stepping
+adds 289 buffers to the first's routed layout for 10 ps of hold
+uncertainty and a 100 ps signal-net transition limit (specification,
+section 10). Both have the same outline, pins, registers, clock tree and
+port budgets, so the top level can take either without change. Their
+clock insertion delays agree within 0.01 ps at every corner (runs
+full-pass-1 and eco-full-1), since the clock tree did not change.
+
+``make handoff``, after ``make signoff``, writes each stepping's views to
+``build/handoff/base`` and ``build/handoff/eco``: the routed database, GDS,
+DEF and Verilog netlist; the sign-off's parasitics at SS, TT and FF; a
+Liberty timing view for each of those corners, each written in a session
+of its own; an abstract LEF; the resolved function-mode constraints
+(``jhd_slice_func.sdc``) and the source constraints of the stepping. The
+timing views come from constraints without the input drivers, since the
+top level drives the pins with its own cells. The memories in them carry
+only typical timing, derated by 10% at SS and FF, so their figures are
+estimates.
