@@ -46,6 +46,8 @@ a dash means the stage did not produce the figure.
    eco-8         98dfe0a  ECO, partial sign-off    +13.3     0         +1.1  --        --   --
    eco-9         98dfe0a  ECO, router's report     +11.7     0         +5.0  --        --   --
    eco-full-1    e270253  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
+   full-pass-3   49d314a  GDS, SIGNOFF PASS        +8.3      0         +5.4  821       0    19,974
+   full-pass-3   49d314a  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -68,4 +70,5 @@ eco-trials describes; eco-full-1 ran the scripts of commit e270253 and its
 parent. Their hold figures are at FF with 10 ps of uncertainty. "Partial
 sign-off" figures are the sign-off's slack group, "router's report" ones
 the router's own extraction at the end of the ECO, in the flow's
-constraints. Area is the routed standard-cell area.
+constraints. Area is the routed standard-cell area. Run full-pass-3 built
+both steppings from a clean checkout, one row each.
