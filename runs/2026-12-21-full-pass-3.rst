@@ -18,7 +18,8 @@ Both layouts came out identical to the earlier ones: the first stepping's
 figures equal those of runs full-pass-1 and full-pass-2, and the ECO again
 added 289 cells and moved or resized none, with the figures of run
 eco-full-1. The record check compared each run with ``runs/signoff.csv``
-and passed.
+and passed. The summary lines follow, with the equivalence checker's
+exit line shown under that name.
 
 .. code-block:: text
 
@@ -30,7 +31,7 @@ and passed.
    COUNT transition_100_to_140 SS 34
    COUNT hold_under_10ps FF 30
    ECO cells: 289 added, 0 start cells resized, 0 moved, 0 removed
-   eqcheck exit 0
+   equivalence checker exit 0
    figures: ... cell_area_um2=19999 power_mw=89.366 period_ns=1.111
         setup_slack_ns=0.013285 hold_slack_ns=0.002402 eco_cells_changed=289
    SIGNOFF OPEN jhd_slice-eco (not signed off): 29 passed; open: electrical;

@@ -32,6 +32,25 @@ figure = "eco_cells_changed"
 value  = "cells_added + cells_resized"
 max    = 3816
 
+# The sign-off holds the second stepping to its own hold uncertainty through
+# the clock entries below, which tighten the locked ones. The 100 ps
+# transition limit stays in jhd_slice_eco.sdc alone, because the locked
+# max_slew_ns cannot be set again by a file that includes it.
+
+# core clock, 900 MHz, 10 ps hold uncertainty
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.111
+uncertainty_ns = [0.010, 0.033]
+
+# scan shift, 100 MHz, 10 ps hold uncertainty
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.033]
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
