@@ -785,6 +785,34 @@ def case_stall(summary):
     print("  first 36 of %d blocks: %d symbols" % (lead.blocks_total(), held_symbols))
 
 
+FULL_SMALL_MCUS = 400
+FULL_LARGE_MCUS = 280
+
+
+def case_index_full(summary):
+    rng = random.Random(909)
+    streams = [RingStream(0), RingStream(1)]
+
+    # At checkpoint interval 1 the small MCUs give each ring more checkpoints
+    # than its index and the lanes hold, within the stall run's egress hold.
+    # The large MCUs after them carry each image past its ring's 16 KB.
+    for ring in range(2):
+        blocks = [encode.synthetic_block(rng, rng.choice(("flat", "dc"))) for _ in range(FULL_SMALL_MCUS)]
+        blocks += encode.synthetic_blocks(rng, encode.GRAY, FULL_LARGE_MCUS, "extreme")
+        image = encode.encode_image(encode.GRAY, blocks)
+        streams[ring].image(image, interval=1, note="%d small then %d large grayscale MCUs, checkpoint 1"
+                            % (FULL_SMALL_MCUS, FULL_LARGE_MCUS))
+        small_symbols = sum(len(encode.block_tokens(block)) for block in blocks[:FULL_SMALL_MCUS])
+        if small_symbols != 2 * FULL_SMALL_MCUS:
+            raise CrossCheckError("index_full: small MCUs of ring %d are not two symbols each" % ring)
+        if len(image.data) <= 16 * 1024:
+            raise CrossCheckError("index_full: image of %d bytes is not larger than a ring" % len(image.data))
+        print("  ring %d: %6d bytes %6d symbols" % (ring, len(image.data), image.total_symbols()))
+    images, _ = write_case("index_full", streams, summary)
+    if [image.interval for image in images[0] + images[1]] != [1, 1]:
+        raise CrossCheckError("index_full: CONFIG interval not taken")
+
+
 def case_workload(summary):
     rng = random.Random(808)
     gray = make_image(rng, encode.GRAY, 7400, "low")
@@ -914,6 +942,11 @@ it serves.
                    MCUs of a DC and an EOB symbol at checkpoint interval 1,
                    restart 4 on ring 1, so that the index fills when the egress
                    is held
+   ``index_full``  400 grayscale MCUs of a DC and an EOB symbol, then 280        R12
+                   high-detail ones, on each ring at checkpoint interval 1,
+                   each image larger than a ring; the stall run sends both
+                   rings at once after its own case, so that both indexes and
+                   both rings fill while the egress is held
    ``workload``    four images larger than a ring, split evenly between the      R1, R3,
                    rings by symbol count: low-detail grayscale and 4:4:4 on      R9
                    ring 0, two 4:2:0 (one with restart 8) on ring 1, at least
@@ -972,14 +1005,17 @@ give, so they stay listed as survivors.
    inverted                                 so a write half a cycle early changes no port.
    bank 1 round robin never    none         Only the order of bank accesses changes, which the
    advances                                 interface leaves free. A reader that bank 1 has
-                                            served asks next for another bank, so the writer
-                                            loses at most a few turns in a row, far from the 64
-                                            cycles that ``s_axis_tready`` may stay low.
+                                            served asks next for another bank, so no requester
+                                            waited more than two cycles for a bank with or
+                                            without the change, far from the 64 cycles that
+                                            ``s_axis_tready`` may stay low (run record
+                                            mutants-6).
    second transfer stage hold  none         The flag keeps its start value. Started at 1 it
    flag never loaded                        holds an error subsegment's word one cycle more,
                                             started at 0 it holds none, and both give the same
-                                            output and cycle counts in ``+test=errors``, because
-                                            the lane's own holder is already in place.
+                                            port signals in every cycle of every run, with both
+                                            rings full in ``index_full`` too, because the
+                                            lane's own holder is already in place.
    reset interval of ring 0    ``stall``    Fails the held-block check. The first image's
    is 3 instead of 2                        subsegments grow to 18 blocks, more than a lane
                                             holds, so the egress stops after 13 of the 36
@@ -1020,6 +1056,7 @@ CASE_FUNCTIONS = [
     ("dc_walk", case_dc_walk),
     ("bits", case_bits),
     ("stall", case_stall),
+    ("index_full", case_index_full),
     ("workload", case_workload),
 ]
 

@@ -48,6 +48,8 @@ a dash means the stage did not produce the figure.
    eco-full-1    e270253  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
    full-pass-3   49d314a  GDS, SIGNOFF PASS        +8.3      0         +5.4  821       0    19,974
    full-pass-3   49d314a  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
+   stall-rings   7a9368f  bench, 12 runs           --        --        --    --        --   --
+   mutants-6     7a9368f  mutants, 26 of 30        --        --        --    --        --   --
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -72,3 +74,6 @@ sign-off" figures are the sign-off's slack group, "router's report" ones
 the router's own extraction at the end of the ECO, in the flow's
 constraints. Area is the routed standard-cell area. Run full-pass-3 built
 both steppings from a clean checkout, one row each.
+
+Runs stall-rings and mutants-6 ran on the working tree of commit 7a9368f
+with the bench and case changes that their records give.
