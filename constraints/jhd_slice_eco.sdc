@@ -7,6 +7,7 @@
 
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# The limit binds signal nets; the clock network keeps the base limit.
+# The limit is set on data paths. The timer also holds the pins of the
+# propagated clock to it, so the first stepping's tree is built under it.
 set_max_transition 100 -data_path [all_clocks]
 set_max_transition 100 [all_outputs]

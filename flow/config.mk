@@ -75,6 +75,19 @@ export JHD_SDC                = $(SDC_FILE)
 # wires at the fast corner.
 export HOLD_SLACK_MARGIN = 15
 
+# Setup is repaired to 15 ps over the estimate. Hold repair stops padding a
+# path once its setup slack falls to this margin, and on the port input
+# m_axis_tready it had padded the egress valid register's path, 77 ps over
+# its hold need at FF, down to a setup slack of 0 estimated and -3.5 ps
+# extracted at SS.
+export SETUP_SLACK_MARGIN = 15
+
 # Slew is repaired 30% inside the 140 ps limit, to 98 ps, so that the late
 # change's 100 ps limit costs few cells (counts in run route-lanes3).
 export SLEW_MARGIN = 30
+
+# The same target holds on output port nets, which the repairs leave: a hook
+# after global routing buffers those over it (140 ps in the constraints).
+export POST_GLOBAL_ROUTE_TCL = $(JHD_FLOW_DIR)/global_route.tcl
+export JHD_PORT_SLEW_LIMIT   = 140
+export JHD_PORT_BUFFER       = BUFx6f_ASAP7_75t_R

@@ -24,6 +24,12 @@ if {![info exists ::jhd_memory_clock_pins]} {
     set clock_cells [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_L] {get_name $cell}]]
     set_cts_config -buf_list $clock_cells
 
+    # No two cells of the tree stand more than 90 um apart. Unbounded, the
+    # builder drove three level-3 buffers, 184 um apart, from one BUFx16f
+    # over 219 um of M6 and M7 (3.1 kOhm, 29 fF), which reached 104.5 ps at
+    # SS against the second stepping's 100 ps limit.
+    set_cts_config -distance_between_buffers 90
+
     set ::jhd_memory_clock_pins {}
     foreach clock [all_clocks] {
         foreach port [get_property $clock sources] {

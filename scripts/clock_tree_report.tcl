@@ -18,8 +18,9 @@
 #
 # Prints "CLOCK group corner count min mean max skew" per group, where skew
 # is max less min, "OFFSET group corner value" for the largest distance of a
-# group's pin from the mean of all registers, and ends with "CLOCK DONE". An
-# empty group, a missing input or an untimed clock pin is an error.
+# group's pin from the mean of all registers, "SLEW level ..." for the worst
+# transition on the clock nets of each tree level, and ends with "CLOCK DONE".
+# An empty group, a missing input or an untimed clock pin is an error.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(JHD_CORNER)
@@ -213,4 +214,71 @@ dict for {group names} $groups {
     puts [format "OFFSET %-15s %s %6.1f" $group $corner $offset]
 }
 puts "PORTS traced $traced, through logic [llength $untraced]: [lsort $untraced]"
+
+# ------------------------------------------------------------------------------
+# Transition by tree level
+# ------------------------------------------------------------------------------
+
+# Level 0 is the net of the clock port, and each buffer, inverter or clock
+# gate starts the next level. The worst transition of a net is the largest
+# rise or fall slew at any of its loads.
+proc load_slew {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set values {}
+    foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {![string is double -strict $value]} {
+            error "[get_full_name $pin]: no $edge slew ($value)"
+        }
+        lappend values $value
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+set clock_port [[ord::get_db_block] findBTerm clk]
+if {$clock_port eq "NULL"} {
+    error "no clock port clk"
+}
+set front [list [list [$clock_port getNet] 0]]
+set level_worst [dict create]
+set level_count [dict create]
+set clock_nets 0
+while {[llength $front] > 0} {
+    lassign [lindex $front 0] net level
+    set front [lrange $front 1 end]
+    incr clock_nets
+    set worst 0.0
+    set fanout 0
+    set driver port
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver [[$inst getMaster] getName]
+            continue
+        }
+        if {![$iterm isInputSignal]} continue
+        incr fanout
+        set worst [expr {max($worst, [load_slew $iterm])}]
+        set master [[$inst getMaster] getName]
+        if {[is_repeater $inst] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [list [$output getNet] [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+    dict incr level_count $level
+    if {![dict exists $level_worst $level] || $worst > [lindex [dict get $level_worst $level] 0]} {
+        dict set level_worst $level [list $worst [$net getName] $driver $fanout]
+    }
+}
+set tree_worst 0.0
+foreach level [lsort -integer [dict keys $level_worst]] {
+    lassign [dict get $level_worst $level] worst name driver fanout
+    puts [format "SLEW level %2d %s %5d nets, worst %6.1f ps on %s (driver %s, %d loads)" \
+        $level $corner [dict get $level_count $level] $worst $name $driver $fanout]
+    set tree_worst [expr {max($tree_worst, $worst)}]
+}
+puts [format "SLEW tree %s %d nets, worst %.1f ps" $corner $clock_nets $tree_worst]
 puts "CLOCK DONE"
