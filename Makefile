@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks eco signoff-eco late-change-check handoff handoff-views clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks eco signoff-eco late-change-check handoff handoff-views views-check clean
 
 all: sim
 
@@ -32,6 +32,7 @@ help:
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
 	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
 	@echo "handoff          hand-off views of both steppings, after signoff"
+	@echo "views-check      read the hand-off views back and compare them with the layout, after handoff"
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -111,10 +112,13 @@ signoff-early: flow-ci
 
 # Whole sign-off from a clean checkout: the layout to GDS, the command, then
 # the own checks. Every step runs; the target fails if any of them failed.
+# SIGNOFF_FLAGS goes to both sign-off runs (--release for the release bars,
+# --record to renew runs/signoff.csv).
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final flow-def
 	status=0; \
-	signoff run signoff/jhd_slice.toml -j $(JOBS) --out $(BUILD)/signoff/jhd_slice || status=1; \
+	signoff run signoff/jhd_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jhd_slice || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --threads $(THREADS) || status=1; \
 	$(PYTHON) scripts/check_cells.py --def $(RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
 	$(MAKE) four-state || status=1; \
@@ -154,11 +158,12 @@ eco: flow-eco flow-eco-equiv
 # transition limit is also checked here, clock network aside.
 signoff-eco:
 	status=0; \
-	signoff run signoff/jhd_slice_eco.toml -j $(JOBS) --out $(ECO_OUT) || status=1; \
+	signoff run signoff/jhd_slice_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_OUT) || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --threads $(THREADS) \
 	    --work $(BUILD)/checks/scan_shift_eco || status=1; \
 	$(PYTHON) scripts/check_cells.py --def $(ECO_RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
 	$(MAKE) late-change-check || status=1; \
+	$(MAKE) clock-tree-report CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_OUT=$(ECO_OUT) CLOCK_LOG=clock_tree_eco || status=1; \
 	exit $$status
 
 late-change-check:
@@ -178,42 +183,76 @@ late-change-check:
 
 # Both steppings, after make signoff: the routed database, GDS, DEF and
 # netlist, the sign-off's parasitics, a timing view for each corner, the
-# abstract and the resolved function-mode constraints. The views come from
-# constraints without the input drivers, since the top level drives the
-# pins itself.
-HANDOFF = $(BUILD)/handoff
+# abstract, the resolved constraints of each mode and the pin order, listed
+# in MANIFEST.txt. The timing views come from constraints without the input
+# drivers and output loads, since the top level drives and loads the pins
+# itself. A load read with the constraints stays in the timing of the
+# output nets although the model writer takes port loads out, so a view
+# would count it again with the top's own load (run record views-1). The
+# mode constraints are the stepping's own, resolved at TT.
+HANDOFF  = $(BUILD)/handoff
+RUN_NAME ?= unnamed
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),+changes)
 
 handoff:
-	$(MAKE) handoff-views STEPPING=base STEPPING_RESULTS=$(RESULTS) STEPPING_OUT=$(SIGNOFF_OUT) STEPPING_SDC=
+	@commit=$(HANDOFF_COMMIT); \
+	$(MAKE) handoff-views STEPPING=base STEPPING_RESULTS=$(RESULTS) STEPPING_OUT=$(SIGNOFF_OUT) STEPPING_SDC= \
+	    COMMIT=$$commit && \
 	$(MAKE) handoff-views STEPPING=eco STEPPING_RESULTS=$(ECO_RESULTS) STEPPING_OUT=$(ECO_OUT) \
-	    STEPPING_SDC=constraints/jhd_slice_eco.sdc
+	    STEPPING_SDC=constraints/jhd_slice_eco.sdc COMMIT=$$commit
 
+# Sessions run three at a time. Logs and the views' constraints stay in
+# handoff/work, out of the hand-off folder.
 handoff-views:
-	@dir=$(HANDOFF)/$(STEPPING); mkdir -p $$dir; \
+	@dir=$(HANDOFF)/$(STEPPING); work=$(HANDOFF)/work/$(STEPPING); \
+	rm -rf $$dir $$work; mkdir -p $$dir $$work; \
 	for view in odb gds def v; do cp $(STEPPING_RESULTS)/6_final.$$view $$dir/jhd_slice.$$view || exit 1; done; \
-	grep -v '^set_driving_cell' constraints/jhd_slice.sdc > $$dir/views_base.sdc; \
-	sdc="$(CURDIR)/$$dir/views_base.sdc $(if $(STEPPING_SDC),$(CURDIR)/$(STEPPING_SDC))"; \
-	cp constraints/jhd_slice.sdc $(STEPPING_SDC) $$dir/; \
-	for corner in SS TT FF; do \
-	    cp $(STEPPING_OUT)/parasitics/$$corner.spef $$dir/jhd_slice_$$corner.spef || exit 1; \
-	    log=$$dir/views_$$corner.log; \
-	    JHD_DEF=$$dir/jhd_slice.def JHD_SPEF=$$dir/jhd_slice_$$corner.spef JHD_CORNER=$$corner \
-	        JHD_VIEW_SDC="$$sdc" JHD_VIEW_DIR=$$dir \
-	        openroad -exit -no_init -threads $(THREADS) flow/write_views.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
-	    grep -q "^VIEWS DONE $$corner" $$log || { echo "views at $$corner: no end line"; exit 1; }; \
+	for corner in SS TT FF; do cp $(STEPPING_OUT)/parasitics/$$corner.spef $$dir/jhd_slice_$$corner.spef || exit 1; done; \
+	cp flow/pin_order.txt constraints/jhd_slice.sdc $(STEPPING_SDC) $$dir/ || exit 1; \
+	grep -v '^set_driving_cell\|^set_load' constraints/jhd_slice.sdc > $$work/views.sdc; \
+	views="$(CURDIR)/$$work/views.sdc $(if $(STEPPING_SDC),$(CURDIR)/$(STEPPING_SDC))"; \
+	own="$(CURDIR)/constraints/jhd_slice.sdc $(if $(STEPPING_SDC),$(CURDIR)/$(STEPPING_SDC))"; \
+	session() { \
+	    JHD_DEF=$$dir/jhd_slice.def JHD_SPEF=$$dir/jhd_slice_$$2.spef JHD_CORNER=$$2 JHD_VIEW_MODE=$$3 \
+	        JHD_VIEW_SDC="$$4" JHD_VIEW_DIR=$$dir \
+	        openroad -exit -no_init -threads $(THREADS) flow/write_views.tcl > $$work/views_$$1.log 2>&1; \
+	}; \
+	session SS SS liberty "$$views" & session TT TT liberty "$$views" & session FF FF liberty "$$views" & wait; \
+	session func TT func "$$own" & session shift TT shift "$$own" & wait; \
+	status=0; \
+	for name in SS TT FF func shift; do \
+	    grep -q "^VIEWS DONE $$name$$" $$work/views_$$name.log \
+	        || { tail -3 $$work/views_$$name.log; echo "views $$name: no end line"; status=1; }; \
 	done; \
-	ls $$dir
+	[ $$status = 0 ] || exit 1; \
+	$(PYTHON) scripts/handoff_manifest.py --folder $$dir --stepping $(STEPPING) --layout $(STEPPING_RESULTS) \
+	    --run $(RUN_NAME) --commit '$(or $(COMMIT),$(HANDOFF_COMMIT))'
+
+# Reads each stepping's Liberty views and abstract back in sessions of their
+# own and compares them with the routed layout and its sign-off parasitics
+views-check:
+	@status=0; \
+	$(PYTHON) scripts/views_check.py --stepping base --views $(HANDOFF)/base --def $(RESULTS)/6_final.def \
+	    --parasitics $(SIGNOFF_OUT)/parasitics --work $(HANDOFF)/check/base --threads $(THREADS) || status=1; \
+	$(PYTHON) scripts/views_check.py --stepping eco --views $(HANDOFF)/eco --def $(ECO_RESULTS)/6_final.def \
+	    --parasitics $(ECO_OUT)/parasitics --sdc constraints/jhd_slice_eco.sdc --work $(HANDOFF)/check/eco \
+	    --threads $(THREADS) || status=1; \
+	exit $$status
 
 # Clock insertion delay and skew at the registers, port registers and
 # memories, at every corner
+CLOCK_RESULTS ?= $(RESULTS)
+CLOCK_OUT     ?= $(SIGNOFF_OUT)
+CLOCK_LOG     ?= clock_tree
+
 clock-tree-report:
 	@for corner in SS TT FF; do \
-	    log=$(BUILD)/clock_tree_$$corner.log; \
-	    JHD_DEF=$(RESULTS)/6_final.def JHD_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef JHD_CORNER=$$corner \
+	    log=$(BUILD)/$(CLOCK_LOG)_$$corner.log; \
+	    JHD_DEF=$(CLOCK_RESULTS)/6_final.def JHD_SPEF=$(CLOCK_OUT)/parasitics/$$corner.spef JHD_CORNER=$$corner \
 	        JHD_SDC=constraints/jhd_slice.sdc openroad -exit -no_init -threads 1 scripts/clock_tree_report.tcl \
 	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
 	    grep -q "^CLOCK DONE" $$log || { echo "clock tree report at $$corner: no end line"; exit 1; }; \
-	    grep "^CLOCK \|^OFFSET \|^PORTS " $$log; \
+	    grep "^CLOCK \|^OFFSET \|^PORTS \|^SLEW " $$log; \
 	done
 
 ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early

@@ -50,6 +50,7 @@ a dash means the stage did not produce the figure.
    full-pass-3   49d314a  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
    stall-rings   7a9368f  bench, 12 runs           --        --        --    --        --   --
    mutants-6     7a9368f  mutants, 26 of 30        --        --        --    --        --   --
+   views-1       7a9368f  hand-off views, FAIL     --        --        --    --        --   --
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -77,3 +78,8 @@ both steppings from a clean checkout, one row each.
 
 Runs stall-rings and mutants-6 ran on the working tree of commit 7a9368f
 with the bench and case changes that their records give.
+
+Run views-1 wrote and read back the hand-off views of both steppings on
+the working tree of commit 7a9368f, with the hand-off changes that its
+record gives. It built no layout, so its row has no figure, and its check
+failed on 8 to 20 egress clock-to-output arcs of each stepping.
