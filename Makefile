@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report internal-checks eco signoff-eco late-change-check handoff handoff-views views-check clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report hold-margin-report internal-checks eco signoff-eco late-change-check handoff handoff-views views-check clean
 
 all: sim
 
@@ -29,6 +29,7 @@ help:
 	@echo "signoff          the whole sign-off from a clean checkout"
 	@echo "late-change-counts  slew and hold counts for the late change, after signoff"
 	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
+	@echo "hold-margin-report hold slack at FF by endpoint class and port group, after signoff"
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
 	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
 	@echo "handoff          hand-off views of both steppings, after signoff"
@@ -253,6 +254,18 @@ clock-tree-report:
 	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
 	    grep -q "^CLOCK DONE" $$log || { echo "clock tree report at $$corner: no end line"; exit 1; }; \
 	    grep "^CLOCK \|^OFFSET \|^PORTS \|^SLEW " $$log; \
+	done
+
+# Hold slack at FF by endpoint class and at the port groups, extracted against
+# the placement estimate, in both modes
+hold-margin-report:
+	@for mode in func shift; do \
+	    log=$(BUILD)/hold_margin_$$mode.log; \
+	    JHD_DEF=$(RESULTS)/6_final.def JHD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef JHD_MODE=$$mode \
+	        JHD_SDC=constraints/jhd_slice.sdc openroad -exit -no_init -threads $(THREADS) scripts/hold_margin_report.tcl \
+	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    grep -q "^HOLD DONE" $$log || { echo "hold margin report in $$mode: no end line"; exit 1; }; \
+	    grep "^HOLD \|^PORT \|^CHANGE \|^DROP " $$log; \
 	done
 
 ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early

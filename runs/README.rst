@@ -51,6 +51,7 @@ a dash means the stage did not produce the figure.
    stall-rings   7a9368f  bench, 12 runs           --        --        --    --        --   --
    mutants-6     7a9368f  mutants, 26 of 30        --        --        --    --        --   --
    views-1       7a9368f  hand-off views, FAIL     --        --        --    --        --   --
+   hold-margin   49d314a  FF hold, estimates       --        --        +5.4  --        --   --
    ============  =======  =======================  ========  ========  ====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -74,7 +75,10 @@ parent. Their hold figures are at FF with 10 ps of uncertainty. "Partial
 sign-off" figures are the sign-off's slack group, "router's report" ones
 the router's own extraction at the end of the ECO, in the flow's
 constraints. Area is the routed standard-cell area. Run full-pass-3 built
-both steppings from a clean checkout, one row each.
+both steppings from a clean checkout, one row each. Run hold-margin built
+nothing: it times the first stepping's layout of full-pass-3 at FF with
+extracted and estimated parasitics, and its hold figure is the extracted
+one.
 
 Runs stall-rings and mutants-6 ran on the working tree of commit 7a9368f
 with the bench and case changes that their records give.
