@@ -468,13 +468,27 @@ M5 straps over them. Signals route on M2 to M7.
 9. Clock tree
 =============
 
-The macros' clock pins are taken off the clock before the tree is built
-and hung on the register tree after it, so that the macros are clocked
-with the flops that feed them. The tree builder is bounded to 40 ps of
-skew and an 80 ps sink slew at the slow corner, which keeps the clock-pin
-slew under 60 ps at the typical corner. The constraints are read again
-after the tree so that the port budgets follow the mean arrival, and hold
-is repaired with 15 ps of margin over the 5 ps uncertainty.
+The macros' clock pins are taken off the clock before the tree is built and
+hung on the register tree after it, so that the macros are clocked with the
+flops that feed them. The tree builder is bounded to 40 ps of skew and an
+80 ps sink slew at the slow corner, which keeps the clock-pin slew under 60
+ps at the typical corner. The constraints are read again after the tree so
+that the port budgets follow the mean arrival, and hold is repaired with 15
+ps of margin over the 5 ps uncertainty.
+
+The tree is built under the second stepping's 100 ps transition limit,
+since the late change freezes it and the sign-off's timer holds the pins of
+a propagated clock to the data-path limit. No two cells of the tree stand
+more than 90 um apart. Without that bound one buffer drove a 219 um trunk
+net, which reached 104.5 ps at SS (run record clock-trunk). The aim is 90
+ps at SS on every clock net, the memories' clock buffers included.
+
+After global routing, and after the repairs of that stage, the slew repair
+runs once more, and each output port net whose estimated slew is over the
+repair's target of 98 ps gets a buffer half-way from its driver to its pin.
+The repairs leave port nets, and the egress drivers stand up to 130 um from
+their pins. Setup is repaired to a 15 ps margin, which also stops hold
+repair from padding a path beyond that setup slack.
 
 In run full-pass-1 the clock tree report gave the nominal insertion delays
 below. The port registers lie within 28.5 ps of the mean arrival of all
@@ -507,7 +521,7 @@ whose result must be equivalent to the unchanged RTL.
 The second stepping's constraints are ``constraints/jhd_slice.sdc``
 followed by ``constraints/jhd_slice_eco.sdc`` in every mode. The latter
 sets the 10 ps hold uncertainty and the 100 ps limit on data paths and
-outputs; clock nets keep the 140 ps limit of the first stepping.
+outputs, which the timer also applies to the pins of the propagated clock.
 
 The change keeps every cell of the start where it is and as it is:
 memories, registers, the clock tree and all logic. It only adds buffers,
@@ -549,8 +563,7 @@ resized.
    Power at TT, workload          89.35 mW       89.37 mW       --
    =============================  =============  =============  ============
 
-The clock trunk ``clknet_2_0_0_clk`` reaches 104.5 ps at SS in both
-steppings. It is a clock net, so the 100 ps limit does not bind it, but
-the sign-off's timer holds a propagated clock's pins to the data-path
-limit; that item stays open with its reason, and the late change check
-holds every signal net to 100 ps in its place.
+The first stepping's clock tree is built under the 100 ps limit (section
+9), so the late change leaves it as it is and the sign-off holds every net
+of both steppings, clock nets included, to its stepping's limit.
+
