@@ -5,9 +5,9 @@
 # The same file runs before and after the tree is built. Before it, the
 # memories' clock pins are taken off the clock, so that the tree builder
 # balances the registers alone and builds no separate tree for the memories.
-# After it, each memory is clocked from a copy of the nearest register leaf
-# buffer, and the constraints are read again, so that the port budgets count
-# from the mean arrival of the built tree.
+# After it, each memory is clocked from a buffer on the input net of the
+# nearest register leaf buffer, and the constraints are read again, so that
+# the port budgets count from the mean arrival of the built tree.
 
 set block [ord::get_db_block]
 
@@ -110,6 +110,14 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Each memory gets a buffer of its own cell rather than a copy of the leaf's.
+# A copied BUFx3 drove a memory's 25 fF clock pin at 107.8 ps at SS, over
+# the late change's 100 ps limit.
+set memory_clock_master [[ord::get_db] findMaster $::env(JHD_MEMORY_CLOCK_BUFFER)]
+if {$memory_clock_master eq "NULL"} {
+    error "memory clock buffer $::env(JHD_MEMORY_CLOCK_BUFFER) not found"
+}
+
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set count 0
 foreach pin $::jhd_memory_clock_pins {
@@ -130,7 +138,7 @@ foreach pin $::jhd_memory_clock_pins {
 
     set net [odb::dbNet_create $block memory_clock_$count]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [$leaf getMaster] memory_clock_buffer_$count]
+    set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_buffer_$count]
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
             $iterm connect [$leaf_input getNet]
@@ -141,7 +149,7 @@ foreach pin $::jhd_memory_clock_pins {
     $memory_pin connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "Memory clocks: %s from a copy of %s, %.1f um away" \
+    puts [format "Memory clocks: %s beside %s, %.1f um away" \
         $inst_name [$leaf getName] [expr {double($best_distance) / $dbu}]]
     incr count
 }

@@ -221,8 +221,9 @@ puts "PORTS traced $traced, through logic [llength $untraced]: [lsort $untraced]
 
 # Level 0 is the net of the clock port, and each buffer, inverter or clock
 # gate starts the next level. The worst transition of a net is the largest
-# rise or fall slew at any of its loads.
-proc load_slew {iterm} {
+# rise or fall slew at its driver's output or at any of its loads, since the
+# timer checks both.
+proc pin_slew {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set values {}
     foreach edge {rise fall} {
@@ -254,11 +255,12 @@ while {[llength $front] > 0} {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
             set driver [[$inst getMaster] getName]
+            set worst [expr {max($worst, [pin_slew $iterm])}]
             continue
         }
         if {![$iterm isInputSignal]} continue
         incr fanout
-        set worst [expr {max($worst, [load_slew $iterm])}]
+        set worst [expr {max($worst, [pin_slew $iterm])}]
         set master [[$inst getMaster] getName]
         if {[is_repeater $inst] || [string match ICG* $master]} {
             foreach output [$inst getITerms] {
