@@ -20,8 +20,8 @@ worst transition of each tree level.
 Cause
 =====
 
-The tree report of run full-pass-3 at SS shows one trunk net over the
-limit and the tree's other nets below 97 ps.
+The tree report of run full-pass-3 at SS shows one trunk net over the limit
+and the tree's other nets below 97 ps.
 
 .. code-block:: text
 
@@ -29,12 +29,12 @@ limit and the tree's other nets below 97 ps.
    SLEW level  3 SS     1 nets, worst  104.5 ps on clknet_2_0_0_clk (driver BUFx16f_ASAP7_75t_L, 3 loads)
    SLEW level  7 SS    68 nets, worst   96.9 ps on clknet_0_u_bank_array__03087_ (driver BUFx2_ASAP7_75t_L, 1 loads)
 
-``clknet_2_0_0_clk`` joins one BUFx16f to three level-3 buffers whose
-span is 184 um. It is routed over 219 um, 163 um on M6 and 54 um on M7, and
-the extraction gives it 3.1 kOhm and 29 fF. The fanout is small and the
-layers are the upper ones, so the length is the cause: the tree builder
-put no bound on the distance between two cells of the tree, and one
-buffer drove the whole east-west span of the trunk.
+``clknet_2_0_0_clk`` joins one BUFx16f to three level-3 buffers whose span
+is 184 um. It is routed over 219 um, 163 um on M6 and 54 um on M7, and the
+extraction gives it 3.1 kOhm and 29 fF. The fanout is small and the layers
+are the upper ones, so the length is the cause: the tree builder put no
+bound on the distance between two cells of the tree, and one buffer drove
+the whole east-west span of the trunk.
 
 Attempts
 ========
@@ -91,10 +91,16 @@ The fixes of attempts 1, 4, 5 and 6 were committed together (commit
 Before and after
 ================
 
-The table compares run full-pass-3 with trial clock-trunk-8. The
-clean-checkout run full-pass-4 gives the figures of the committed flow.
+The clean-checkout run full-pass-4 of these fixes found one more clock pin
+over 100 ps in the second stepping, the output of a memory's clock buffer
+(107.8 ps at SS). The buffer copied the nearest register leaf's cell, a
+BUFx3, and the tree report had read the loads of each net but not its
+driver. Each memory's clock buffer is now a BUFx6f, and the report reads
+the drivers too (commit a678b5f, run full-pass-5).
 
-.. table:: Clock tree at SS, nominal, and sign-off slack
+The table compares run full-pass-3 with trial clock-trunk-8.
+
+.. table:: Clock tree at SS, nominal, transitions at the loads of each net, and sign-off slack
 
    =====================================  ===============  ================
    Figure                                 full-pass-3      clock-trunk-8
@@ -113,10 +119,10 @@ clean-checkout run full-pass-4 gives the figures of the committed flow.
    hold slack at FF (ps)                  +5.4             +12.4
    =====================================  ===============  ================
 
-Full-pass-3's levels are numbered as its tree was built, with fewer
-levels (0 to 10) than clock-trunk-8's (0 to 12). The setup path at SS is
-now a lane's bit pointer into its table memory, whose typical-only view
-makes that figure an estimate.
+Full-pass-3's levels are numbered as its tree was built, with fewer levels
+(0 to 10) than clock-trunk-8's (0 to 12). The setup path at SS is now a
+lane's bit pointer into its table memory, whose typical-only view makes
+that figure an estimate.
 
 Not checked
 ===========
