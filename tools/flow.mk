@@ -182,7 +182,9 @@ flow-ci: flow-ci-checks
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real path of its folder with the inputs in in/. The
 # scan outputs leave the reference and a copy of the netlist, and scan_en is
-# held at 0 by the job.
+# held at 0 by the job. Where a cell drives a scan output directly, its pin
+# goes to an unused wire in the copy; the routed netlist of run full-pass-5
+# had such cells, and the check that no scan output is left stopped there.
 EQUIV_DIR      = $(FLOW_BUILD)/equiv
 EQUIV_BUDGET  ?= 1800
 EQUIV_NETLIST ?= $(EQUIV_DIR)/placed.v
@@ -201,8 +203,10 @@ flow-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	gatesyn ref --top jhd_slice $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(JHD_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQUIV_DIR)/ref.log; false)
-	sed -e '/^    scan_out);$$/d' -e 's/^    scan_in,$$/    scan_in);/' -e '/^ output \[7:0\] scan_out;$$/d' \
-	    -e '/^ assign scan_out\[[0-7]\] = /d' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	sed -e '/^    scan_out);$$/d' -e 's/^    scan_in,$$/    scan_in);/' \
+	    -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out_unused;/' \
+	    -e '/^ assign scan_out\[[0-7]\] = /d' -e 's/(scan_out\[\([0-7]\)\]))/(scan_out_unused[\1]))/' \
+	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	! grep -n "scan_out\[" $(EQUIV_DIR)/in/net.v
 	cp -al $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
