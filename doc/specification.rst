@@ -470,7 +470,10 @@ M5 straps over them. Signals route on M2 to M7.
 
 The macros' clock pins are taken off the clock before the tree is built and
 hung on the register tree after it, so that the macros are clocked with the
-flops that feed them. The tree builder is bounded to 40 ps of skew and an
+flops that feed them. Each macro gets a BUFx6f of its own on the input net
+of its nearest register leaf buffer. A copy of the leaf's cell, a BUFx3 in
+one case, drove a macro's 25 fF clock pin at 107.8 ps at SS (run
+full-pass-4). The tree builder is bounded to 40 ps of skew and an
 80 ps sink slew at the slow corner, which keeps the clock-pin slew under 60
 ps at the typical corner. The constraints are read again after the tree so
 that the port budgets follow the mean arrival, and hold is repaired with 15
@@ -490,23 +493,24 @@ The repairs leave port nets, and the egress drivers stand up to 130 um from
 their pins. Setup is repaired to a 15 ps margin, which also stops hold
 repair from padding a path beyond that setup slack.
 
-In run full-pass-1 the clock tree report gave the nominal insertion delays
-below. The port registers lie within 28.5 ps of the mean arrival of all
-registers at SS, the memory clock pins within 29.4 ps, and the worst
-clock-pin slew at TT is 43.7 ps.
+In run full-pass-5 the clock tree report gave the nominal insertion delays
+below. The port registers lie within 15.0 ps of the mean arrival of all
+registers at SS, the memory clock pins within 32.9 ps, the worst
+clock-pin slew at TT is 45.4 ps, and no clock net reaches 90 ps at SS
+(worst 81.4 ps, at a clock gate's output).
 
-.. table:: Clock insertion delay at SS (run full-pass-1)
+.. table:: Clock insertion delay at SS (run full-pass-5)
 
    ==============  ======  ==============================
    Sinks           Count   Least / mean / most (ps)
    ==============  ======  ==============================
-   registers       28,915  350.1 / 378.8 / 440.1
-   port registers  412     350.3 / 377.0 / 396.0
-   memories        16      374.8 / 392.0 / 408.2
+   registers       28,915  378.8 / 399.5 / 488.3
+   port registers  412     384.5 / 397.7 / 406.6
+   memories        16      399.9 / 420.8 / 432.4
    ==============  ======  ==============================
 
-The 19,348 registers behind clock gates arrive 13.9 ps later on average
-than the 9,567 without one at SS (run full-pass-2).
+The 19,348 registers behind clock gates arrive 1.0 ps later on average
+than the 9,567 without one at SS (run full-pass-5).
 
 10. Late change
 ===============
@@ -532,8 +536,9 @@ steps are as follows.
    taken out. The placement fences of the port flops and the crossbar are
    lifted, since they hold only locked cells now.
 2. Each output port net over 80 ps at SS gets a buffer half-way from its
-   driver to its pin. These drivers stand up to 114 um from their pins in
-   full rows, and the repair that follows does not change port nets.
+   driver to its pin. These drivers stand up to 145 um from their pins
+   (run full-pass-5), and the repair that follows does not change port
+   nets.
 3. The router's own repair works on extracted parasitics in rounds: slew
    10% inside the limit, hold 5 ps over the uncertainty, and 12 ps of
    setup slack kept in the flow's constraints. Each round is routed and
@@ -548,19 +553,20 @@ start (ports, pins and their order, outline, logic, clock tree and the
 placement of every start cell), and a goal of at most 3,816 cells added or
 resized.
 
-.. table:: Second stepping against the first (runs full-pass-1 and eco-full-1)
+.. table:: Second stepping against the first (run full-pass-5)
 
    =============================  =============  =============  ============
    Figure                         First          Second         Limit
    =============================  =============  =============  ============
    Hold uncertainty               5 ps           10 ps          --
-   Setup slack, SS                +8.3 ps        +13.3 ps       0
-   Hold slack, FF                 +5.4 ps        +2.4 ps        0
-   Worst signal-net transition    138.8 ps       under 100 ps   140 / 100 ps
-   Cells added                    --             289            3,816
+   Setup slack, SS                +30.0 ps       +29.9 ps       0
+   Hold slack, FF                 +7.6 ps        +2.6 ps        0
+   Worst pin transition, SS       101.1 ps       90.6 ps        140 / 100 ps
+   Worst clock-net pin, SS        81.4 ps        the same       100 ps
+   Cells added                    --             92             3,816
    Cells moved or resized         --             0              --
-   Hold buffers, share of area    5.11%          5.11%          10%
-   Power at TT, workload          89.35 mW       89.37 mW       --
+   Hold buffers, share of area    6.76%          6.76%          10%
+   Power at TT, workload          90.17 mW       90.17 mW       --
    =============================  =============  =============  ============
 
 The first stepping's clock tree is built under the 100 ps limit (section

@@ -10,49 +10,55 @@ Each run that decided something has a record in this folder, named by its
 date and run name. ``signoff.csv`` is generated: ``signoff run
 signoff/jhd_slice.toml --record`` writes the main figures of a whole
 sign-off run there, and later runs must stay within 2% of them. It was
-written by the record run of full-pass-1, at commit 9c0a982. The table
+last written by run full-pass-5, at commit a678b5f. The table
 below gives the stage each run reached and its main figures. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) unless a record says otherwise;
 a dash means the stage did not produce the figure.
 
 .. table:: Runs
 
-   ============  =======  =======================  ========  ========  ====  ========  ===  ==========
-   Run           Commit   Stage reached            WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
-   ============  =======  =======================  ========  ========  ====  ========  ===  ==========
-   synth-lanes4  7b8d132  placement, repair (3_6)  +39.8     0         --    --        --   36,170
-   mutants-1     64824e1  mutants, no draw         --        --        --    --        --   --
-   bench-lanes3  6fc9df8  bench, 12 runs           --        --        --    --        --   --
-   mutants-2     bb278ae  mutants, 23 of 30        --        --        --    --        --   --
-   place-lanes3  61da480  placement, repair (3_6)  +50.0     0         --    0         --   14,501
-   early-lanes3  0eccc9e  early sign-off, 3_3      --        --        --    --        --   --
-   mutants-3     0eccc9e  mutants, 25 of 30        --        --        --    --        --   --
-   route-lanes3  c4582ae  GDS, partial sign-off    +60.1     0         +5.6  2,760     0    20,213
-   grt-m6half    b311895  global route             --        --        --    2,986     --   --
-   coverage-1    28d21c9  coverage                 --        --        --    --        --   --
-   fence-test-1  dfd4c6d  global route             --        --        --    7,237     --   --
-   fence-test-2  bc5213d  GDS, flow report         +31.9     0         --    966       0    --
-   mutants-4     56f3e35  mutants, 25 of 30        --        --        --    --        --   --
-   mutants-5     86c024a  mutants, 26 of 30        --        --        --    --        --   --
-   full-pass-1   94fe477  GDS, whole sign-off      +8.3      0         +5.4  821       0    19,974
-   full-pass-2   1e2d79f  GDS, SIGNOFF PASS        +8.3      0         +5.4  821       0    19,974
-   eco-1         98dfe0a  ECO, stopped             --        --        --    --        --   --
-   eco-2         98dfe0a  ECO, partial sign-off    -22.5     -65.5     +3.4  --        --   --
-   eco-3         98dfe0a  ECO, partial sign-off    +13.5     0         +1.0  --        --   --
-   eco-4         98dfe0a  ECO, port step only      --        --        --    --        --   --
-   eco-5         98dfe0a  ECO, partial sign-off    +9.0      0         +1.1  --        --   --
-   eco-6         98dfe0a  ECO, router's report     +12.0     0         +3.3  --        --   --
-   eco-7         98dfe0a  ECO, router's report     +11.8     0         +3.2  --        --   --
-   eco-8         98dfe0a  ECO, partial sign-off    +13.3     0         +1.1  --        --   --
-   eco-9         98dfe0a  ECO, router's report     +11.7     0         +5.0  --        --   --
-   eco-full-1    e270253  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
-   full-pass-3   49d314a  GDS, SIGNOFF PASS        +8.3      0         +5.4  821       0    19,974
-   full-pass-3   49d314a  ECO, SIGNOFF OPEN        +13.3     0         +2.4  --        0    19,999
-   stall-rings   7a9368f  bench, 12 runs           --        --        --    --        --   --
-   mutants-6     7a9368f  mutants, 26 of 30        --        --        --    --        --   --
-   views-1       7a9368f  hand-off views, FAIL     --        --        --    --        --   --
-   hold-margin   49d314a  FF hold, estimates       --        --        +5.4  --        --   --
-   ============  =======  =======================  ========  ========  ====  ========  ===  ==========
+   ============  =======  =======================  ========  ========  =====  ========  ===  ==========
+   Run           Commit   Stage reached            WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)
+   ============  =======  =======================  ========  ========  =====  ========  ===  ==========
+   synth-lanes4  7b8d132  placement, repair (3_6)  +39.8     0         --     --        --   36,170
+   mutants-1     64824e1  mutants, no draw         --        --        --     --        --   --
+   bench-lanes3  6fc9df8  bench, 12 runs           --        --        --     --        --   --
+   mutants-2     bb278ae  mutants, 23 of 30        --        --        --     --        --   --
+   place-lanes3  61da480  placement, repair (3_6)  +50.0     0         --     0         --   14,501
+   early-lanes3  0eccc9e  early sign-off, 3_3      --        --        --     --        --   --
+   mutants-3     0eccc9e  mutants, 25 of 30        --        --        --     --        --   --
+   route-lanes3  c4582ae  GDS, partial sign-off    +60.1     0         +5.6   2,760     0    20,213
+   grt-m6half    b311895  global route             --        --        --     2,986     --   --
+   coverage-1    28d21c9  coverage                 --        --        --     --        --   --
+   fence-test-1  dfd4c6d  global route             --        --        --     7,237     --   --
+   fence-test-2  bc5213d  GDS, flow report         +31.9     0         --     966       0    --
+   mutants-4     56f3e35  mutants, 25 of 30        --        --        --     --        --   --
+   mutants-5     86c024a  mutants, 26 of 30        --        --        --     --        --   --
+   full-pass-1   94fe477  GDS, whole sign-off      +8.3      0         +5.4   821       0    19,974
+   full-pass-2   1e2d79f  GDS, SIGNOFF PASS        +8.3      0         +5.4   821       0    19,974
+   eco-1         98dfe0a  ECO, stopped             --        --        --     --        --   --
+   eco-2         98dfe0a  ECO, partial sign-off    -22.5     -65.5     +3.4   --        --   --
+   eco-3         98dfe0a  ECO, partial sign-off    +13.5     0         +1.0   --        --   --
+   eco-4         98dfe0a  ECO, port step only      --        --        --     --        --   --
+   eco-5         98dfe0a  ECO, partial sign-off    +9.0      0         +1.1   --        --   --
+   eco-6         98dfe0a  ECO, router's report     +12.0     0         +3.3   --        --   --
+   eco-7         98dfe0a  ECO, router's report     +11.8     0         +3.2   --        --   --
+   eco-8         98dfe0a  ECO, partial sign-off    +13.3     0         +1.1   --        --   --
+   eco-9         98dfe0a  ECO, router's report     +11.7     0         +5.0   --        --   --
+   eco-full-1    e270253  ECO, SIGNOFF OPEN        +13.3     0         +2.4   --        0    19,999
+   full-pass-3   49d314a  GDS, SIGNOFF PASS        +8.3      0         +5.4   821       0    19,974
+   full-pass-3   49d314a  ECO, SIGNOFF OPEN        +13.3     0         +2.4   --        0    19,999
+   stall-rings   7a9368f  bench, 12 runs           --        --        --     --        --   --
+   mutants-6     7a9368f  mutants, 26 of 30        --        --        --     --        --   --
+   views-1       7a9368f  hand-off views, FAIL     --        --        --     --        --   --
+   hold-margin   49d314a  FF hold, estimates       --        --        +5.4   --        --   --
+   clock-trunk   7a9368f  trials 1-8, timing       +6.4      0         +12.4  --        --   19,798
+   full-pass-4   0216ff1  GDS, SIGNOFF PASS        +60.7     0         +7.7   --        0    20,358
+   full-pass-4   0216ff1  ECO, electrical FAIL     +60.4     0         +4.1   --        --   --
+   full-pass-5   a678b5f  GDS, SIGNOFF PASS        +30.0     0         +7.6   --        0    20,541
+   full-pass-5   a678b5f  ECO, SIGNOFF PASS        +29.9     0         +2.6   --        0    20,548
+   views-2       a678b5f  hand-off views, FAIL     --        --        --     --        --   --
+   ============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
 stock placement it was -409.6 ps (TNS -128,891 ps) at four lanes and -115.4
@@ -87,3 +93,12 @@ Run views-1 wrote and read back the hand-off views of both steppings on
 the working tree of commit 7a9368f, with the hand-off changes that its
 record gives. It built no layout, so its row has no figure, and its check
 failed on 8 to 20 egress clock-to-output arcs of each stepping.
+
+Runs clock-trunk-1 to -8 ran the layout from the clock tree onward on an
+earlier placement, with the sign-off's timing and clock groups only; the
+row gives trial 8. Run full-pass-4 wrote the first stepping's figures to
+``signoff.csv``, and its second stepping failed one pin and was stopped
+before its DRC and mutant checks. Run full-pass-5 wrote both steppings'
+figures to ``signoff.csv``. Its overflow was not recorded, since the
+global route stage reports several passes and no single figure. Run
+views-2 read back the views of run full-pass-5's layouts.
