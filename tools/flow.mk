@@ -264,3 +264,16 @@ flow-eco-equiv:
 	cd $(ECO_RESULTS) && JHD_NETLIST_STAGE=6_final JHD_NETLIST_FILE=$(ECO_EQUIV_DIR)/routed.v \
 	    laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_netlist.tcl > $(ECO_EQUIV_DIR)/netlist.log 2>&1
 	$(MAKE) -f $(JHD_ROOT)/tools/flow.mk flow-equiv EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_NETLIST=$(ECO_EQUIV_DIR)/routed.v
+
+# The first stepping's routed netlist against the RTL, as in flow-equiv. The
+# sign-off's own RTL comparison rests a few compare points on random cycles,
+# so both routed netlists also get this proof.
+BASE_EQUIV_DIR = $(FLOW_BUILD)/equiv-base
+
+.PHONY: flow-base-equiv
+
+flow-base-equiv:
+	mkdir -p $(BASE_EQUIV_DIR)
+	cd $(RESULTS) && JHD_NETLIST_STAGE=6_final JHD_NETLIST_FILE=$(BASE_EQUIV_DIR)/routed.v \
+	    laypnr -exit -no_init -threads $(THREADS) $(JHD_ROOT)/flow/write_netlist.tcl > $(BASE_EQUIV_DIR)/netlist.log 2>&1
+	$(MAKE) -f $(JHD_ROOT)/tools/flow.mk flow-equiv EQUIV_DIR=$(BASE_EQUIV_DIR) EQUIV_NETLIST=$(BASE_EQUIV_DIR)/routed.v
