@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report hold-margin-report internal-checks eco signoff-eco late-change-check handoff handoff-views views-check clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report hold-margin-report internal-checks eco signoff-eco late-change-check routed-equiv handoff handoff-views views-check clean
 
 all: sim
 
@@ -32,6 +32,7 @@ help:
 	@echo "hold-margin-report hold slack at FF by endpoint class and port group, after signoff"
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
 	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
+	@echo "routed-equiv     equivalence of the first stepping's routed netlist with the RTL, after signoff"
 	@echo "handoff          hand-off views of both steppings, after signoff"
 	@echo "views-check      read the hand-off views back and compare them with the layout, after handoff"
 
@@ -153,6 +154,10 @@ late-change-counts:
 ECO_OUT = $(BUILD)/signoff/jhd_slice_eco
 
 eco: flow-eco flow-eco-equiv
+
+# The first stepping's routed netlist proved equal to the RTL, after signoff.
+# The ECO target gives the second stepping's the same proof.
+routed-equiv: flow-base-equiv
 
 # The second stepping's sign-off and the own checks on its layout. The
 # sign-off judges its limits through jhd_slice_eco.sdc; the signal-net
