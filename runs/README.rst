@@ -58,6 +58,9 @@ a dash means the stage did not produce the figure.
    full-pass-5   a678b5f  GDS, SIGNOFF PASS        +30.0     0         +7.6   --        0    20,541
    full-pass-5   a678b5f  ECO, SIGNOFF PASS        +29.9     0         +2.6   --        0    20,548
    views-2       a678b5f  hand-off views, FAIL     --        --        --     --        --   --
+   release-1     fd1eac3  GDS, release bars, PASS  +30.0     0         +7.6   --        0    20,541
+   release-1     fd1eac3  ECO, release bars, PASS  +29.9     0         +2.6   --        0    20,548
+   release-1     fd1eac3  hand-off views, FAIL     --        --        --     --        --   --
    ============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -102,3 +105,10 @@ before its DRC and mutant checks. Run full-pass-5 wrote both steppings'
 figures to ``signoff.csv``. Its overflow was not recorded, since the
 global route stage reports several passes and no single figure. Run
 views-2 read back the views of run full-pass-5's layouts.
+
+Run release-1 is release 1.0: ``make signoff`` with the release bars on a
+clean clone of commit fd1eac3, then the hand-off views and their read-back
+in the same checkout. It rebuilt both layouts of run full-pass-5 bit for
+bit in their DEF and routed netlist, both steppings gave SIGNOFF PASS with
+every recorded figure equal, and the read-back failed on the egress
+clock-to-output arcs as in run views-2.
