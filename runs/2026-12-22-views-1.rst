@@ -218,11 +218,11 @@ the first stepping's views, at SS only.
    ==========================================  ==================================================
    Bad input                                   Result
    ==========================================  ==================================================
-   abstract with the shapes of                 ``FAIL lef_order: position 23 from the west holds
-   ``s_axis_tdata[3]`` and ``[4]`` swapped     s_axis_tdata[4], the pin order gives
-                                               s_axis_tdata[3]``
-   Liberty view with the rising setup of       ``m_axis_tready setup rise: view 127.7, layout
-   ``m_axis_tready`` raised by 12 ps           115.7 ps``, 11 arcs over 5 ps against 10
+   abstract with the shapes of                 ``FAIL lef_order``: position 23 from the west
+   ``s_axis_tdata[3]`` and ``[4]`` swapped     holds ``s_axis_tdata[4]``, the pin order
+                                               gives ``s_axis_tdata[3]``
+   Liberty view with the rising setup of       ``m_axis_tready setup rise``: view 127.7,
+   ``m_axis_tready`` raised by 12 ps           layout 115.7 ps, 11 arcs over 5 ps against 10
    Liberty view cut in half                    ``FAIL session readback_SS.log: exit 1``, syntax
                                                error at line 4408, ``VIEWS_CHECK FAIL base``
    hand-off folder without                     ``FAIL manifest: jhd_slice_shift.sdc missing``,
