@@ -184,6 +184,18 @@ The job was seen failing once: with one AND2x2 of the routed netlist
 (``_5720_``) changed to an OR2x2, the checker's verdict was NOT-EQUIVALENT
 (exit 1) and make stopped with an error.
 
+Confirmation on a later commit
+==============================
+
+A repeat of this run on a clean clone of commit 5824e7f, which holds the
+release commit plus this record, notes and the target ``make routed-equiv``
+(run release-chk in the table of runs), gave SIGNOFF PASS for the first
+stepping under the release bars, 29 checks passed. The machine it ran on
+was then shut down; its second stepping, hand-off and read-back did not
+run, and its reports were lost with the machine. A second start on the
+same commit was stopped in placement for lack of time. So the release
+figures rest on run release-1 alone, on commit fd1eac3.
+
 Not checked
 ===========
 

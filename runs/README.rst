@@ -61,6 +61,7 @@ a dash means the stage did not produce the figure.
    release-1     fd1eac3  GDS, release bars, PASS  +30.0     0         +7.6   --        0    20,541
    release-1     fd1eac3  ECO, release bars, PASS  +29.9     0         +2.6   --        0    20,548
    release-1     fd1eac3  hand-off views, FAIL     --        --        --     --        --   --
+   release-chk   5824e7f  GDS, PASS, then cut off  --        --        --     --        --   --
    ============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -112,3 +113,11 @@ in the same checkout. It rebuilt both layouts of run full-pass-5 bit for
 bit in their DEF and routed netlist, both steppings gave SIGNOFF PASS with
 every recorded figure equal, and the read-back failed on the egress
 clock-to-output arcs as in run views-2.
+
+Run release-chk repeated run release-1 on a clean clone of commit 5824e7f,
+which adds to the release commit only notes, records and the target
+``make routed-equiv``. Its first stepping gave SIGNOFF PASS under the
+release bars (29 passed); the machine it ran on was then shut down, and
+nothing else of it was kept, so its figures are not given. A second start
+on the same commit was stopped in placement, since it could not end within
+the session. Neither run changes what release 1.0 rests on.
