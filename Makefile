@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff late-change-counts clock-tree-report hold-margin-report internal-checks eco signoff-eco late-change-check routed-equiv handoff handoff-views views-check clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff port-nets late-change-counts clock-tree-report hold-margin-report internal-checks eco signoff-eco late-change-check routed-equiv handoff handoff-views views-check clean
 
 all: sim
 
@@ -30,6 +30,7 @@ help:
 	@echo "late-change-counts  slew and hold counts for the late change, after signoff"
 	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
 	@echo "hold-margin-report hold slack at FF by endpoint class and port group, after signoff"
+	@echo "port-nets        output port nets against their bound, after signoff (PORT_STEPPING=eco after eco)"
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
 	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
 	@echo "routed-equiv     equivalence of the first stepping's routed netlist with the RTL, after signoff"
@@ -123,6 +124,7 @@ signoff:
 	signoff run signoff/jhd_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jhd_slice || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --threads $(THREADS) || status=1; \
 	$(PYTHON) scripts/check_cells.py --def $(RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
+	$(MAKE) port-nets || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) late-change-counts || status=1; \
 	$(MAKE) clock-tree-report || status=1; \
@@ -143,6 +145,18 @@ late-change-counts:
 	    grep -q "^COUNTS DONE" $$log || { echo "late change counts at $$corner: no end line"; exit 1; }; \
 	    grep "^COUNT " $$log; \
 	done
+
+# Every output port net against the bound of the specification's floorplan
+# section (8.1), on a stepping's routed layout with the sign-off's
+# parasitics at SS. The whole listing stays in build/port_nets_<stepping>.txt.
+PORT_STEPPING ?= base
+
+port-nets:
+	@if [ "$(PORT_STEPPING)" = eco ]; then layout=$(ECO_RESULTS); spef=$(ECO_OUT); else layout=$(RESULTS); spef=$(SIGNOFF_OUT); fi; \
+	out=$(BUILD)/port_nets_$(PORT_STEPPING).txt; \
+	$(PYTHON) scripts/port_nets.py --def $$layout/6_final.def --spef $$spef/parasitics/SS.spef > $$out; status=$$?; \
+	grep -v "^NET " $$out | grep -v "^SPREAD .* input "; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Late change: the second stepping
@@ -168,6 +182,7 @@ signoff-eco:
 	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --threads $(THREADS) \
 	    --work $(BUILD)/checks/scan_shift_eco || status=1; \
 	$(PYTHON) scripts/check_cells.py --def $(ECO_RESULTS)/6_final.def --floorplan $(RESULTS)/2_1_floorplan.def || status=1; \
+	$(MAKE) port-nets PORT_STEPPING=eco || status=1; \
 	$(MAKE) late-change-check || status=1; \
 	$(MAKE) clock-tree-report CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_OUT=$(ECO_OUT) CLOCK_LOG=clock_tree_eco || status=1; \
 	exit $$status

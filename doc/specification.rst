@@ -465,6 +465,45 @@ overflow from 2,760 to 966 tracks (runs fence-test-1 and fence-test-2). The grid
 with the supply pins on M7. The macros' M4 supply stripes are joined by the
 M5 straps over them. Signals route on M2 to M7.
 
+8.1 Output port nets
+--------------------
+
+The top level times the slice from its timing views, which give each
+output's clock-to-output as a table over the top's load. The table follows
+the port driver's own delay curve. Where the driver stands far from its
+pin, the top's load also meets the port net's wire resistance ``R`` at the
+far end, which adds about ``R x C`` to the arrival at the pin, and the view
+does not hold that term. With the constraints' 4 fF port load, a 145 um
+egress port net on M6 and M7 (about 1.8 kOhm) adds about 7 ps; the views'
+read-back found the egress clock-to-output arcs up to 6.2 ps shorter than
+the layout's (run records views-2 and port-nets-1).
+
+The read-back allows 5 ps. Half of it, 2.5 ps, is given to the port net,
+so that ``R`` stays under 2.5 ps / 4 fF = 0.625 kOhm. The via stack from
+M1 to the M5 pin takes 0.063 kOhm (the platform's RC: V1 to V3 at 0.0172,
+V4 at 0.0118 kOhm), and M2, the most resistive routing layer at 0.0462
+kOhm/um, leaves (0.625 - 0.063) / 0.0462 = 12.2 um. Hence the bound on
+every output port net:
+
+* its routed wire is at most 12 um;
+* every cell on it stands within 8 um of the pin (Manhattan, from the
+  cell's centre to the pin's centre), so that a route with detours still
+  keeps to the wire bound.
+
+The flow meets it with a buffer at each output pin: after global routing,
+each output port net that reaches farther than 4 um from its pin gets a
+``BUFx6f`` in the first row above the pin, kept by dont_touch and held in
+the south band, and the long wire from the register moves behind it, into
+the block, where the views hold it. ``scripts/port_nets.py`` checks the
+bound on the routed layout of each stepping in ``make signoff``.
+
+The inputs need no such bound. A view gives an input's setup and hold from
+the pin, and the top's driver meets the port net's capacitance as the
+view's pin capacitance, whole, where the wire's resistance in fact shields
+part of it, so the view errs on the safe side. The inputs' setup and hold
+figures agree with the layout within 0.01 ps (run record views-2), and the
+input port nets were left as they are.
+
 9. Clock tree
 =============
 
@@ -486,12 +525,11 @@ more than 90 um apart. Without that bound one buffer drove a 219 um trunk
 net, which reached 104.5 ps at SS (run record clock-trunk). The aim is 90
 ps at SS on every clock net, the memories' clock buffers included.
 
-After global routing, and after the repairs of that stage, the slew repair
-runs once more, and each output port net whose estimated slew is over the
-repair's target of 98 ps gets a buffer half-way from its driver to its pin.
-The repairs leave port nets, and the egress drivers stand up to 130 um from
-their pins. Setup is repaired to a 15 ps margin, which also stops hold
-repair from padding a path beyond that setup slack.
+After global routing, and after the repairs of that stage, each output
+gets its buffer at the pin (section 8.1), and the slew repair then runs
+once more, over the wires that lead to those buffers too. Setup is
+repaired to a 15 ps margin, which also stops hold repair from padding a
+path beyond that setup slack.
 
 In run full-pass-5 the clock tree report gave the nominal insertion delays
 below. The port registers lie within 15.0 ps of the mean arrival of all

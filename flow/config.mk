@@ -87,8 +87,10 @@ export SETUP_SLACK_MARGIN = 15
 # change's 100 ps limit costs few cells (counts in run route-lanes3).
 export SLEW_MARGIN = 30
 
-# The same target holds on output port nets, which the repairs leave: a hook
-# after global routing buffers those over it (140 ps in the constraints).
+# Every output is driven from its pin: a hook after global routing buffers
+# each output port net that reaches farther than half the bound from its
+# pin, with the buffer in the first row above the pin (specification,
+# section 8.1: a port net of at most 8 um span and 12 um of wire).
 export POST_GLOBAL_ROUTE_TCL = $(JHD_FLOW_DIR)/global_route.tcl
-export JHD_PORT_SLEW_LIMIT   = 140
+export JHD_PORT_NET_SPAN     = 8
 export JHD_PORT_BUFFER       = BUFx6f_ASAP7_75t_R
