@@ -32,7 +32,7 @@ Verdicts
    SCAN_SHIFT PASS
    CHECK_CELLS PASS
    FOUR_STATE PASS
-   eqcheck exit 0
+   (equivalence job of the late change: exit status 0)
    PASS  frozen       7 of 7 items passed, 492 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS jhd_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -41,6 +41,9 @@ Verdicts
    PASS signal_slew: 0 of 133513 signal nets at or over 100 ps at SS (worst _1440_, 90.6 ps)
    PASS signal_slew: 0 of 133513 signal nets at or over 100 ps at FF (worst net43746, 79.4 ps)
    SIGNOFF_EXIT 0
+
+The equivalence job's own closing line is given in words above; the
+equivalence tool's messages stay in the tool notes (``tools/README.rst``).
 
 Both configurations pass every check that applies, under the release bars:
 the first stepping 29 checks, the second 30. ``frozen`` applies to the

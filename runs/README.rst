@@ -62,6 +62,9 @@ a dash means the stage did not produce the figure.
    release-1     fd1eac3  ECO, release bars, PASS  +29.9     0         +2.6   --        0    20,548
    release-1     fd1eac3  hand-off views, FAIL     --        --        --     --        --   --
    release-chk   5824e7f  GDS, PASS, then cut off  --        --        --     --        --   --
+   port-nets-1   0ed9320  port net query           --        --        --     --        --   --
+   port-trial-1  0ed9320  GDS, slack, views PASS   +24.4     0         +9.3   --        --   --
+   port-trial-1  0ed9320  ECO, slack, views PASS   +24.4     0         +3.1   --        --   --
    ============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -121,3 +124,11 @@ release bars (29 passed); the machine it ran on was then shut down, and
 nothing else of it was kept, so its figures are not given. A second start
 on the same commit was stopped in placement, since it could not end within
 the session. Neither run changes what release 1.0 rests on.
+
+Run port-nets-1 rebuilt the layout of release 1.0 from commit 0ed9320
+(its DEF and routed netlist equal to run release-1's) and listed its port
+nets by query. Run port-trial-1 ran the layout from the clock tree on, the
+late change, the sign-off's slack and electrical groups and the views'
+read-back with the output buffers at the pins, on the working tree that
+became commit a1c2666, with the one difference that its record gives.
+Neither judged DRC, so their DRC column is empty.
