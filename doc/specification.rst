@@ -574,9 +574,11 @@ steps are as follows.
    taken out. The placement fences of the port flops and the crossbar are
    lifted, since they hold only locked cells now.
 2. Each output port net over 80 ps at SS gets a buffer half-way from its
-   driver to its pin. These drivers stand up to 145 um from their pins
-   (run full-pass-5), and the repair that follows does not change port
-   nets.
+   driver to its pin, and the repair that follows does not change port
+   nets. In release 1.0 the drivers stood up to 145 um from their pins
+   (run full-pass-5) and six nets were buffered; since every output is
+   driven from its pin (section 8.1), no port net reaches 80 ps and the
+   step buffers none (run full-pass-6).
 3. The router's own repair works on extracted parasitics in rounds: slew
    10% inside the limit, hold 5 ps over the uncertainty, and 12 ps of
    setup slack kept in the flow's constraints. Each round is routed and
