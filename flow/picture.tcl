@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
         continue
     } elseif {[string match u_bank_array.* $name] && [dict exists $crossbar_group $name]} {
         $crossbar_cells addInst $inst
-    } elseif {[$master isSequential] && [dict exists $port_group $name]} {
+    } elseif {([$master isSequential] || [string match port_driver* $name]) && [dict exists $port_group $name]} {
         $port_cells addInst $inst
     } else {
         $other_cells addInst $inst
