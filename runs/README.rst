@@ -65,6 +65,8 @@ a dash means the stage did not produce the figure.
    port-nets-1   0ed9320  port net query           --        --        --     --        --   --
    port-trial-1  0ed9320  GDS, slack, views PASS   +24.4     0         +9.3   --        --   --
    port-trial-1  0ed9320  ECO, slack, views PASS   +24.4     0         +3.1   --        --   --
+   full-pass-6   a1c2666  GDS, SIGNOFF PASS        +24.4     0         +9.3   --        0    20,582
+   full-pass-6   a1c2666  ECO, SIGNOFF PASS        +24.4     0         +3.1   --        0    20,588
    ============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -132,3 +134,8 @@ late change, the sign-off's slack and electrical groups and the views'
 read-back with the output buffers at the pins, on the working tree that
 became commit a1c2666, with the one difference that its record gives.
 Neither judged DRC, so their DRC column is empty.
+
+Run full-pass-6 is the recording run of release 1.1: both steppings with
+the output buffers at the pins, signed off with ``--record``, which wrote
+``signoff.csv``. Its before-and-after table against release 1.0 is in its
+record.
