@@ -67,6 +67,9 @@ a dash means the stage did not produce the figure.
    port-trial-1  0ed9320  ECO, slack, views PASS   +24.4     0         +3.1   --        --   --
    full-pass-6   a1c2666  GDS, SIGNOFF PASS        +24.4     0         +9.3   --        0    20,582
    full-pass-6   a1c2666  ECO, SIGNOFF PASS        +24.4     0         +3.1   --        0    20,588
+   release-1.1   5addcde  GDS, release bars, PASS  +24.4     0         +9.3   --        0    20,582
+   release-1.1   5addcde  ECO, release bars, PASS  +24.4     0         +3.1   --        0    20,588
+   release-1.1   5addcde  hand-off views, PASS     --        --        --     --        --   --
    ============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -139,3 +142,11 @@ Run full-pass-6 is the recording run of release 1.1: both steppings with
 the output buffers at the pins, signed off with ``--record``, which wrote
 ``signoff.csv``. Its before-and-after table against release 1.0 is in its
 record.
+
+Run release-1.1 is release 1.1: ``make signoff`` with the release bars on a
+clean clone of commit 5addcde, then the hand-off views, their read-back and
+the first stepping's routed equivalence proof in the same checkout. It
+rebuilt both layouts of run full-pass-6 bit for bit, both steppings gave
+SIGNOFF PASS with every recorded figure equal, and the read-back passed at
+every corner, within 0.28 ps. A release is named by its commit: release
+1.0 is commit fd1eac3 and release 1.1 commit 5addcde.
