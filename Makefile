@@ -13,7 +13,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff port-nets late-change-counts clock-tree-report hold-margin-report internal-checks eco signoff-eco late-change-check routed-equiv handoff handoff-views views-check clean
+.PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff port-nets late-change-counts clock-tree-report hold-margin-report power-classes internal-checks eco signoff-eco late-change-check routed-equiv handoff handoff-views views-check clean
 
 all: sim
 
@@ -31,6 +31,7 @@ help:
 	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
 	@echo "hold-margin-report hold slack at FF by endpoint class and port group, after signoff"
 	@echo "port-nets        output port nets against their bound, after signoff (PORT_STEPPING=eco after eco)"
+	@echo "power-classes    workload power by cell class and memory clock pin, after signoff"
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
 	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
 	@echo "routed-equiv     equivalence of the first stepping's routed netlist with the RTL, after signoff"
@@ -287,6 +288,14 @@ hold-margin-report:
 	    grep -q "^HOLD DONE" $$log || { echo "hold margin report in $$mode: no end line"; exit 1; }; \
 	    grep "^HOLD \|^PORT \|^CHANGE \|^DROP " $$log; \
 	done
+
+# Workload power of the sign-off by cell class, with the memories' clock pins,
+# fixed figures and enable duties apart. POWER_SIGNOFF names another sign-off
+# folder.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+
+power-classes:
+	$(PYTHON) scripts/power_classes.py --signoff $(POWER_SIGNOFF) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early
 
