@@ -70,6 +70,7 @@ a dash means the stage did not produce the figure.
    release-1.1   5addcde  GDS, release bars, PASS  +24.4     0         +9.3   --        0    20,582
    release-1.1   5addcde  ECO, release bars, PASS  +24.4     0         +3.1   --        0    20,588
    release-1.1   5addcde  hand-off views, PASS     --        --        --     --        --   --
+   power-1       5addcde  power split, bench run   --        --        --     --        --   --
    ============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -150,3 +151,7 @@ rebuilt both layouts of run full-pass-6 bit for bit, both steppings gave
 SIGNOFF PASS with every recorded figure equal, and the read-back passed at
 every corner, within 0.28 ps. A release is named by its commit: release
 1.0 is commit fd1eac3 and release 1.1 commit 5addcde.
+
+Run power-1 built nothing. It split the workload power of run
+release-1.1's first stepping by cell class and counted the memories'
+accesses in the testbench's workload run on the RTL of commit 5addcde.
