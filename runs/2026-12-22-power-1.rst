@@ -1,5 +1,5 @@
 .. =============================================================================
-.. 2026-12-23-power-1.rst    Where release 1.1's workload power goes
+.. 2026-12-22-power-1.rst    Where release 1.1's workload power goes
 .. =============================================================================
 
 =====================================================
