@@ -292,12 +292,13 @@ module jhd_bank_array #(
     logic [127:0] data;
 
     jhd_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (access_ce[b]),
-      .we    (access_we[b]),
-      .addr  (access_addr[b]),
-      .wdata (write_data),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (access_ce[b]),
+      .we          (access_we[b]),
+      .addr        (access_addr[b]),
+      .wdata       (write_data),
+      .rdata       (bank_rdata[b])
     );
 
     always_ff @(posedge clk) begin

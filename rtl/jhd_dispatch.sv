@@ -187,12 +187,13 @@ module jhd_dispatch #(
                            write_pointer[r] != read_pointer[r] && !index_write;
 
     jhd_sram_256x64 u_index (
-      .clk   (clk),
-      .ce    (index_write || read_issue[r]),
-      .we    (index_write),
-      .addr  (index_write ? write_addr : read_pointer[r][7:0]),
-      .wdata (write_data),
-      .rdata (index_rdata[r])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (index_write || read_issue[r]),
+      .we          (index_write),
+      .addr        (index_write ? write_addr : read_pointer[r][7:0]),
+      .wdata       (write_data),
+      .rdata       (index_rdata[r])
     );
 
     logic        head_clk;

@@ -421,21 +421,23 @@ module jhd_reorder #(
   end
 
   jhd_sram_64x256 u_low (
-    .clk   (clk),
-    .ce    (read_now || staged_valid),
-    .we    (write_now),
-    .addr  (macro_addr),
-    .wdata (staged_data[255:0]),
-    .rdata (low_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (read_now || staged_valid),
+    .we          (write_now),
+    .addr        (macro_addr),
+    .wdata       (staged_data[255:0]),
+    .rdata       (low_rdata)
   );
 
   jhd_sram_64x256 u_high (
-    .clk   (clk),
-    .ce    (read_now || staged_valid),
-    .we    (write_now),
-    .addr  (macro_addr),
-    .wdata (staged_data[511:256]),
-    .rdata (high_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (read_now || staged_valid),
+    .we          (write_now),
+    .addr        (macro_addr),
+    .wdata       (staged_data[511:256]),
+    .rdata       (high_rdata)
   );
 
   // ===========================================================================

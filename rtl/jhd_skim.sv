@@ -102,12 +102,13 @@ module jhd_skim (
   logic [63:0] macro_rdata;
 
   jhd_sram_256x64 u_table (
-    .clk   (clk),
-    .ce    (macro_ce),
-    .we    (tbl_sym_valid),
-    .addr  (macro_addr),
-    .wdata (tbl_sym_data),
-    .rdata (macro_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_ce),
+    .we          (tbl_sym_valid),
+    .addr        (macro_addr),
+    .wdata       (tbl_sym_data),
+    .rdata       (macro_rdata)
   );
 
   // ===========================================================================

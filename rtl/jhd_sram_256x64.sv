@@ -4,6 +4,7 @@
 
 module jhd_sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -11,12 +12,23 @@ module jhd_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // The macro takes clock power on every edge whatever its enable, so its
+  // clock runs only in cycles with an access.
+  logic gated_clk;
+
+  jhd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce)
   );
 

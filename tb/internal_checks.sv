@@ -196,4 +196,101 @@ module jhd_internal_tb;
     end
   end
 
+  // ===========================================================================
+  // Memory clock gates
+  // ===========================================================================
+
+  // A memory's clock must rise with clk, and only in a cycle in which its
+  // enable was asserted ahead of the edge, or in shift.
+  jhd_memory_clock_check u_skim_table (
+    .clk         (clk),
+    .gated_clk   (bench.dut.u_skim.u_table.gated_clk),
+    .enable      (bench.dut.u_skim.u_table.ce),
+    .test_enable (bench.dut.u_skim.u_table.test_enable),
+    .cycle       (bench.cycle)
+  );
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_table
+    jhd_memory_clock_check u_check (
+      .clk         (clk),
+      .gated_clk   (bench.dut.g_lane[n].u_lane.u_table.gated_clk),
+      .enable      (bench.dut.g_lane[n].u_lane.u_table.ce),
+      .test_enable (bench.dut.g_lane[n].u_lane.u_table.test_enable),
+      .cycle       (bench.cycle)
+    );
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_index
+    jhd_memory_clock_check u_check (
+      .clk         (clk),
+      .gated_clk   (bench.dut.u_dispatch.g_index[r].u_index.gated_clk),
+      .enable      (bench.dut.u_dispatch.g_index[r].u_index.ce),
+      .test_enable (bench.dut.u_dispatch.g_index[r].u_index.test_enable),
+      .cycle       (bench.cycle)
+    );
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    jhd_memory_clock_check u_check (
+      .clk         (clk),
+      .gated_clk   (bench.dut.u_bank_array.g_bank[b].u_sram.gated_clk),
+      .enable      (bench.dut.u_bank_array.g_bank[b].u_sram.ce),
+      .test_enable (bench.dut.u_bank_array.g_bank[b].u_sram.test_enable),
+      .cycle       (bench.cycle)
+    );
+  end
+
+  jhd_memory_clock_check u_reorder_low (
+    .clk         (clk),
+    .gated_clk   (bench.dut.u_reorder.u_low.gated_clk),
+    .enable      (bench.dut.u_reorder.u_low.ce),
+    .test_enable (bench.dut.u_reorder.u_low.test_enable),
+    .cycle       (bench.cycle)
+  );
+
+  jhd_memory_clock_check u_reorder_high (
+    .clk         (clk),
+    .gated_clk   (bench.dut.u_reorder.u_high.gated_clk),
+    .enable      (bench.dut.u_reorder.u_high.ce),
+    .test_enable (bench.dut.u_reorder.u_high.test_enable),
+    .cycle       (bench.cycle)
+  );
+
+endmodule
+
+// =============================================================================
+// Memory clock check
+// =============================================================================
+
+// The enable is read when clk rises, ahead of the registers' updates, so it
+// is the value that the gate latched.
+module jhd_memory_clock_check (
+  input  wire     clk,
+  input  wire     gated_clk,
+  input  wire     enable,
+  input  wire     test_enable,
+  input  int      cycle
+);
+
+  logic expected;
+
+  always @(posedge clk) begin
+    expected = enable || test_enable;
+    #0.1;
+    if (gated_clk !== expected) begin
+      $display("BENCH FAIL: internal: memory clock %m is %b after an edge with enable %b (edge %0d)",
+               gated_clk, expected, cycle);
+      $error("memory clock");
+      $finish;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (clk !== 1'b1) begin
+      $display("BENCH FAIL: internal: memory clock %m rose off the rising edge of clk (edge %0d)", cycle);
+      $error("memory clock");
+      $finish;
+    end
+  end
+
 endmodule
