@@ -338,8 +338,8 @@ current or waiting, or blocks of it not yet accepted by the reorder.
 ========================
 
 The macros are the ASAP7 platform's fakeram views, each behind a wrapper
-of the same ports: ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
-``rdata``. A read returns its word after the next rising edge, for that
+of the same ports: ``clk``, ``test_enable``, ``ce``, ``we``, ``addr``,
+``wdata`` and ``rdata``. A read returns its word after the next rising edge, for that
 cycle only, and a write replaces the whole word. ``rdata`` is undefined
 in a cycle after one with ``ce`` low, so every reader registers it at
 once.
@@ -360,6 +360,75 @@ involves a macro pin is an estimate.
 
 ``jhd_clock_gate`` holds the ICG cell (``ICGx1_ASAP7_75t_R``, test enable
 on ``scan_en``), and ``jhd_reset_sync`` the reset synchronizer.
+
+5.1 Memory clocks
+-----------------
+
+The macros' Liberty charges 1.345 pJ to the clock pin on every rising and
+every falling edge, with no condition on ``ce_in``. A free-running macro
+clock therefore costs 2.42 mW at 900 MHz, 38.7 mW for the sixteen, whether
+the macro is accessed or not, and a chip enable alone saves none of it
+(run record power-1). Each wrapper therefore clocks its macro through a
+clock gate of its own, ``u_clock_gate``, whose enable is the wrapper's
+``ce`` and whose test enable is ``scan_en``. The macro's clock runs only in
+a cycle with a write or a read, and ``ce_in`` stays connected as before.
+
+The gate's latch is transparent while ``clk`` is low and closes at the
+rising edge, so ``ce`` must settle one latch setup time ahead of the edge
+at the gate's clock pin. The gate stands at the macro's clock pin, where
+the buffer that clocked the macro stood before, and is clocked from the
+input net of the nearest register leaf buffer that no clock gate precedes
+(section 9). Its edge comes about one leaf buffer delay, 20 to 30 ps at
+SS, ahead of the registers' edge, and ``ce`` has that much less time than
+a register's D input. The enable is a new endpoint of stage A's cycle but
+is not on its address path, so it does not lengthen the recurrence. Each enable comes from registers through little logic,
+and none lies on a recurrence, as the table below shows. The address,
+write data and read data paths are those of release 1.1, and every read is
+clocked at the same edge as before, so no read moves to another edge and
+neither two-cycle recurrence (section 7) gets longer. The wrapper's gate is an ICGx1 like every gate of the RTL, and the
+clock tree hook sizes it up to an ICGx5 when it hangs the gate on the
+tree, so that it drives the 25 fF pin directly. At SS with 28 fF it takes
+about 60 ps and gives a 54 ps slew, against 50 ps and 46 ps for the BUFx6f
+that clocked the macro before. The later edge costs the macro's read data
+about 10 ps of setup and its inputs as much hold, and gives the inputs that
+much setup. Section 9 gives the arrivals as built.
+
+.. table:: Memory enables
+
+   ============================  ===========================================  ===================
+   Memory                        Enable (``ce``)                              Source
+   ============================  ===========================================  ===================
+   data banks                    ``access_ce`` of the bank                    register
+   skim and lane tables          stage A request of the current context, or  state, window and
+                                 a table write                                checkpoint registers
+   checkpoint index              index write, or a read issued for a ring     pointer registers
+   reorder buffer                a read for the egress, or a staged write     store registers
+   ============================  ===========================================  ===================
+
+The following cases hold by construction, and the bench and its white-box
+checks exercise each.
+
+- A read in the first cycle after an idle stretch: the latch is
+  transparent through the low phase before that edge, so the edge passes.
+- Reset: the enables are registers or come from registers that reset
+  clears, so from the second edge of reset on no macro is clocked. At the
+  first edge an access that was already set up completes, as it did
+  without the gate. The macros hold no state that reset must clear.
+- Scan shift: ``scan_en`` opens every gate, and the macros are clocked
+  with whatever enables the shifting registers give. Their contents are
+  not kept across shift, as before.
+- The checkpoint index: either image's write asserts the enable of that
+  image's macro, so a write is never lost while the other image reads.
+- The stall run: while the egress is held, the reorder macros are clocked
+  only for the staged writes that still fit, and then stop until the
+  egress takes a beat again.
+
+After a cycle without a clock the macro keeps its last word on ``rdata``.
+The readers do not rely on it, since the rule above still leaves ``rdata``
+undefined after a cycle with ``ce`` low. The white-box checks
+(``tb/internal_checks.sv``) require at every rising edge that a macro's
+clock rises exactly when its enable or ``scan_en`` was asserted, and never
+off the rising edge of ``clk``.
 
 6. Clocks, reset and modes
 ==========================
