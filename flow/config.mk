@@ -69,7 +69,7 @@ export PRE_CTS_TCL             = $(JHD_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL            = $(JHD_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export JHD_SDC                 = $(SDC_FILE)
-export JHD_MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export JHD_MEMORY_CLOCK_GATE   = ICGx5_ASAP7_75t_L
 
 # Hold is repaired to 15 ps over the 5 ps uncertainty: 5 ps for the later
 # 10 ps uncertainty, and 10 ps for the gap between estimated and extracted

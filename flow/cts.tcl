@@ -3,11 +3,12 @@
 # ==============================================================================
 
 # The same file runs before and after the tree is built. Before it, the
-# memories' clock pins are taken off the clock, so that the tree builder
+# memories' clock gates are taken off the clock, so that the tree builder
 # balances the registers alone and builds no separate tree for the memories.
-# After it, each memory is clocked from a buffer on the input net of the
-# nearest register leaf buffer, and the constraints are read again, so that
-# the port budgets count from the mean arrival of the built tree.
+# After it, each memory's gate is clocked from the input net of the nearest
+# register leaf buffer and stands at the memory's clock pin, and the
+# constraints are read again, so that the port budgets count from the mean
+# arrival of the built tree.
 
 set block [ord::get_db_block]
 
@@ -30,20 +31,39 @@ if {![info exists ::jhd_memory_clock_pins]} {
     # SS against the second stepping's 100 ps limit.
     set_cts_config -distance_between_buffers 90
 
-    set ::jhd_memory_clock_pins {}
+    set clock_nets {}
     foreach clock [all_clocks] {
         foreach port [get_property $clock sources] {
-            set net [[$block findBTerm [get_full_name $port]] getNet]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] isBlock]} {
-                    lappend ::jhd_memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-                    $iterm disconnect
-                }
-            }
+            dict set clock_nets [[[$block findBTerm [get_full_name $port]] getNet] getName] 1
         }
     }
-    puts "Memory clocks: [llength $::jhd_memory_clock_pins] pins taken off the clock for the tree"
+
+    # Each memory's clock pin is driven by its own gate from the wrapper.
+    set ::jhd_memory_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+            set gate_net [$iterm getNet]
+            set gate ""
+            foreach driver [$gate_net getITerms] {
+                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    set gate [$driver getInst]
+                }
+            }
+            if {$gate eq "" || [llength [$gate_net getITerms]] != 2} {
+                error "memory [$inst getName] is not clocked by a gate of its own"
+            }
+            set clock_pin [$gate findITerm CLK]
+            set root [[$clock_pin getNet] getName]
+            if {![dict exists $clock_nets $root]} {
+                error "memory gate [$gate getName] is not clocked from a clock port"
+            }
+            lappend ::jhd_memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $root [$gate getName]]
+            $clock_pin disconnect
+        }
+    }
+    puts "Memory clocks: [llength $::jhd_memory_clock_pins] memory gates taken off the clock for the tree"
     return
 }
 
@@ -110,18 +130,17 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each memory gets a buffer of its own cell rather than a copy of the leaf's.
-# A copied BUFx3 drove a memory's 25 fF clock pin at 107.8 ps at SS, over
-# the late change's 100 ps limit.
-set memory_clock_master [[ord::get_db] findMaster $::env(JHD_MEMORY_CLOCK_BUFFER)]
-if {$memory_clock_master eq "NULL"} {
-    error "memory clock buffer $::env(JHD_MEMORY_CLOCK_BUFFER) not found"
+# Each gate is sized up to drive its memory's 25 fF clock pin directly. A
+# copied BUFx3 once drove such a pin at 107.8 ps at SS, over the late
+# change's 100 ps limit.
+set memory_gate_master [[ord::get_db] findMaster $::env(JHD_MEMORY_CLOCK_GATE)]
+if {$memory_gate_master eq "NULL"} {
+    error "memory clock gate $::env(JHD_MEMORY_CLOCK_GATE) not found"
 }
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set count 0
 foreach pin $::jhd_memory_clock_pins {
-    lassign $pin inst_name mterm_name
+    lassign $pin inst_name mterm_name root gate_name
     set memory_pin [[$block findInst $inst_name] findITerm $mterm_name]
     lassign [centre [$memory_pin getBBox]] pin_x pin_y
 
@@ -136,22 +155,14 @@ foreach pin $::jhd_memory_clock_pins {
     }
     lassign $best leaf leaf_input leaf_output
 
-    set net [odb::dbNet_create $block memory_clock_$count]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_buffer_$count]
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect [$leaf_input getNet]
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
-    $memory_pin connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "Memory clocks: %s beside %s, %.1f um away" \
-        $inst_name [$leaf getName] [expr {double($best_distance) / $dbu}]]
-    incr count
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $memory_gate_master
+    [$gate findITerm CLK] connect [$leaf_input getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "Memory clocks: %s gated by %s beside %s, %.1f um away" \
+        $inst_name $gate_name [$leaf getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 
