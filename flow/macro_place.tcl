@@ -209,21 +209,16 @@ proc crossbar_cone {block} {
     return [dict values $cone]
 }
 
-set below [odb::dbRegion_create $block crossbar]
-odb::dbBox_create $below [um [expr {$core_x + $bank_x0}]] [um [expr {$core_y + $south_band}]] \
-    [um [expr {$core_x + $bank_x0 + $bank_row}]] [um [expr {$core_y + $bank_y - $halo}]]
-$below setRegionType INCLUSIVE
-set crossbar [odb::dbGroup_create $below crossbar]
-
 # Read registers and their clock gates: 129 cells a bank. Names keep the
 # netlist's escaped brackets.
+set members {}
 for {set b 0} {$b < 8} {incr b} {
     set count 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string first "u_bank_array.g_bank\\\[$b\\\].data" $name] == 0
                 || [string first "u_bank_array.g_bank\\\[$b\\\].u_data_gate." $name] == 0} {
-            $crossbar addInst $inst
+            lappend members $inst
             incr count
         }
     }
@@ -236,12 +231,53 @@ for {set b 0} {$b < 8} {incr b} {
 set readers 0
 foreach inst [$block getInsts] {
     if {[string first "u_bank_array.g_response" [$inst getName]] == 0} {
-        $crossbar addInst $inst
+        lappend members $inst
         incr readers
     }
 }
 set gates [crossbar_cone $block]
-foreach inst $gates {
+lappend members {*}$gates
+
+# Region height from the group's area
+#
+# The region spans the bank row and reaches down from the banks' halo just
+# far enough to hold the group at the placement density. Registers count at
+# the area of their scan twins, which replace them after this step. Gates
+# count twice: the repairs up to global routing put their buffers into the
+# group of the cells that they drive, and took the group's gates from 373 to
+# 741 um2 in release 1.1's layout (run xbar-region-1). The placer keeps every
+# other cell out of the region, so rows that the group leaves empty are lost
+# to the rest of the core.
+set register_area 0.0
+set gate_area     0.0
+foreach inst $members {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+        set register_area [expr {$register_area + $area}]
+    } else {
+        set gate_area [expr {$gate_area + $area}]
+    }
+}
+set gate_growth   2.0
+set group_area    [expr {$register_area + $gate_growth * $gate_area}]
+set region_area   [expr {$group_area / $::env(PLACE_DENSITY)}]
+set row_height    [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set region_top    [expr {$bank_y - $halo}]
+set region_bottom [expr {$row_height * floor(($region_top - $region_area / $bank_row) / $row_height)}]
+set region_bottom [expr {max($south_band, $region_bottom)}]
+
+set below [odb::dbRegion_create $block crossbar]
+odb::dbBox_create $below [um [expr {$core_x + $bank_x0}]] [um [expr {$core_y + $region_bottom}]] \
+    [um [expr {$core_x + $bank_x0 + $bank_row}]] [um [expr {$core_y + $region_top}]]
+$below setRegionType INCLUSIVE
+set crossbar [odb::dbGroup_create $below crossbar]
+foreach inst $members {
     $crossbar addInst $inst
 }
 puts "Crossbar below the row: 1032 read register cells, $readers reader register cells, [llength $gates] gates"
+puts [format "Crossbar region: registers %.0f um2, gates %.0f um2 (x %.1f), %.0f um2 at density %.2f, %.2f um under the row" \
+    $register_area $gate_area $gate_growth $region_area $::env(PLACE_DENSITY) [expr {$region_top - $region_bottom}]]
