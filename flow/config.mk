@@ -54,7 +54,8 @@ export PDN_TCL = $(JHD_FLOW_DIR)/pdn.tcl
 
 export PLACE_DENSITY = 0.55
 
-# Flops become scan flops before placement and are stitched after it.
+# Flops become scan flops before placement and are stitched after it. The
+# clock tree hook stitches them again, leaf by leaf, once the tree is built.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(JHD_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL         = $(JHD_FLOW_DIR)/scan_stitch.tcl
 export JHD_SCAN_CHAINS               = 8

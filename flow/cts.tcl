@@ -166,6 +166,9 @@ foreach pin $::jhd_memory_clock_pins {
 }
 global_connect
 
+source [file dirname [info script]]/scan.tcl
+scan_stitch_leaves $::env(JHD_SCAN_CHAINS)
+
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
