@@ -66,14 +66,16 @@ flow-floorplan: flow-synth
 # The stock placement leaves setup misses that one more repair after detailed
 # placement clears. 3_place.odb is then the repaired database, so that the
 # clock tree starts from it.
-# The scan hooks source flow/scan.tcl, which the stock flow does not track:
-# when its content changes, the placement databases are dropped and redone.
+# The scan hooks source flow/scan.tcl, which the stock flow does not track.
+# The placement stitches the chains and the clock tree hook stitches them
+# again, so when its content changes, every database from placement on is
+# dropped, and a later stage started alone stops for want of its input.
 .PHONY: flow-scan-stamp
 flow-scan-stamp:
 	@mkdir -p $(RESULTS); \
 	new=$$(md5sum $(JHD_ROOT)/flow/scan.tcl | cut -d' ' -f1); \
 	old=$$(cat $(RESULTS)/scan_tcl.md5 2>/dev/null); \
-	if [ "$$new" != "$$old" ]; then rm -f $(RESULTS)/3_*.odb; echo $$new > $(RESULTS)/scan_tcl.md5; fi
+	if [ "$$new" != "$$old" ]; then rm -f $(RESULTS)/[3456]_*; echo $$new > $(RESULTS)/scan_tcl.md5; fi
 
 flow-place: flow-floorplan flow-scan-stamp
 	$(ORFS) place place_repair_timing
@@ -83,7 +85,7 @@ flow-place: flow-floorplan flow-scan-stamp
 # that a rerun never rebuilds the placement.
 .PHONY: flow-cts flow-grt flow-route flow-final
 
-flow-cts:
+flow-cts: flow-scan-stamp
 	$(ORFS) do-4_1_cts do-4_cts
 
 flow-grt:
