@@ -72,10 +72,10 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export JHD_SDC                 = $(SDC_FILE)
 export JHD_MEMORY_CLOCK_GATE   = ICGx5_ASAP7_75t_L
 
-# Hold is repaired to 15 ps over the 5 ps uncertainty: 5 ps for the later
-# 10 ps uncertainty, and 10 ps for the gap between estimated and extracted
-# wires at the fast corner.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 10 ps over the 5 ps uncertainty, since an endpoint left
+# near the margin lost at most 9.5 ps from the global route estimate to
+# extraction at the fast corner (run hold-margin).
+export HOLD_SLACK_MARGIN = 10
 
 # Setup is repaired to 15 ps over the estimate. Hold repair stops padding a
 # path once its setup slack falls to this margin, and on the port input
