@@ -17,61 +17,62 @@ a dash means the stage did not produce the figure.
 
 .. table:: Runs
 
-   ============  =======  =======================  ========  ========  =====  ========  ===  ==========
-   Run           Commit   Stage reached            WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)
-   ============  =======  =======================  ========  ========  =====  ========  ===  ==========
-   synth-lanes4  7b8d132  placement, repair (3_6)  +39.8     0         --     --        --   36,170
-   mutants-1     64824e1  mutants, no draw         --        --        --     --        --   --
-   bench-lanes3  6fc9df8  bench, 12 runs           --        --        --     --        --   --
-   mutants-2     bb278ae  mutants, 23 of 30        --        --        --     --        --   --
-   place-lanes3  61da480  placement, repair (3_6)  +50.0     0         --     0         --   14,501
-   early-lanes3  0eccc9e  early sign-off, 3_3      --        --        --     --        --   --
-   mutants-3     0eccc9e  mutants, 25 of 30        --        --        --     --        --   --
-   route-lanes3  c4582ae  GDS, partial sign-off    +60.1     0         +5.6   2,760     0    20,213
-   grt-m6half    b311895  global route             --        --        --     2,986     --   --
-   coverage-1    28d21c9  coverage                 --        --        --     --        --   --
-   fence-test-1  dfd4c6d  global route             --        --        --     7,237     --   --
-   fence-test-2  bc5213d  GDS, flow report         +31.9     0         --     966       0    --
-   mutants-4     56f3e35  mutants, 25 of 30        --        --        --     --        --   --
-   mutants-5     86c024a  mutants, 26 of 30        --        --        --     --        --   --
-   full-pass-1   94fe477  GDS, whole sign-off      +8.3      0         +5.4   821       0    19,974
-   full-pass-2   1e2d79f  GDS, SIGNOFF PASS        +8.3      0         +5.4   821       0    19,974
-   eco-1         98dfe0a  ECO, stopped             --        --        --     --        --   --
-   eco-2         98dfe0a  ECO, partial sign-off    -22.5     -65.5     +3.4   --        --   --
-   eco-3         98dfe0a  ECO, partial sign-off    +13.5     0         +1.0   --        --   --
-   eco-4         98dfe0a  ECO, port step only      --        --        --     --        --   --
-   eco-5         98dfe0a  ECO, partial sign-off    +9.0      0         +1.1   --        --   --
-   eco-6         98dfe0a  ECO, router's report     +12.0     0         +3.3   --        --   --
-   eco-7         98dfe0a  ECO, router's report     +11.8     0         +3.2   --        --   --
-   eco-8         98dfe0a  ECO, partial sign-off    +13.3     0         +1.1   --        --   --
-   eco-9         98dfe0a  ECO, router's report     +11.7     0         +5.0   --        --   --
-   eco-full-1    e270253  ECO, SIGNOFF OPEN        +13.3     0         +2.4   --        0    19,999
-   full-pass-3   49d314a  GDS, SIGNOFF PASS        +8.3      0         +5.4   821       0    19,974
-   full-pass-3   49d314a  ECO, SIGNOFF OPEN        +13.3     0         +2.4   --        0    19,999
-   stall-rings   7a9368f  bench, 12 runs           --        --        --     --        --   --
-   mutants-6     7a9368f  mutants, 26 of 30        --        --        --     --        --   --
-   views-1       7a9368f  hand-off views, FAIL     --        --        --     --        --   --
-   hold-margin   49d314a  FF hold, estimates       --        --        +5.4   --        --   --
-   clock-trunk   7a9368f  trials 1-8, timing       +6.4      0         +12.4  --        --   19,798
-   full-pass-4   0216ff1  GDS, SIGNOFF PASS        +60.7     0         +7.7   --        0    20,358
-   full-pass-4   0216ff1  ECO, electrical FAIL     +60.4     0         +4.1   --        --   --
-   full-pass-5   a678b5f  GDS, SIGNOFF PASS        +30.0     0         +7.6   --        0    20,541
-   full-pass-5   a678b5f  ECO, SIGNOFF PASS        +29.9     0         +2.6   --        0    20,548
-   views-2       a678b5f  hand-off views, FAIL     --        --        --     --        --   --
-   release-1     fd1eac3  GDS, release bars, PASS  +30.0     0         +7.6   --        0    20,541
-   release-1     fd1eac3  ECO, release bars, PASS  +29.9     0         +2.6   --        0    20,548
-   release-1     fd1eac3  hand-off views, FAIL     --        --        --     --        --   --
-   release-chk   5824e7f  GDS, PASS, then cut off  --        --        --     --        --   --
-   port-nets-1   0ed9320  port net query           --        --        --     --        --   --
-   port-trial-1  0ed9320  GDS, slack, views PASS   +24.4     0         +9.3   --        --   --
-   port-trial-1  0ed9320  ECO, slack, views PASS   +24.4     0         +3.1   --        --   --
-   full-pass-6   a1c2666  GDS, SIGNOFF PASS        +24.4     0         +9.3   --        0    20,582
-   full-pass-6   a1c2666  ECO, SIGNOFF PASS        +24.4     0         +3.1   --        0    20,588
-   release-1.1   5addcde  GDS, release bars, PASS  +24.4     0         +9.3   --        0    20,582
-   release-1.1   5addcde  ECO, release bars, PASS  +24.4     0         +3.1   --        0    20,588
-   release-1.1   5addcde  hand-off views, PASS     --        --        --     --        --   --
-   power-1       5addcde  power split, bench run   --        --        --     --        --   --
-   ============  =======  =======================  ========  ========  =====  ========  ===  ==========
+   ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
+   Run              Commit   Stage reached            WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)
+   ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
+   synth-lanes4     7b8d132  placement, repair (3_6)  +39.8     0         --     --        --   36,170
+   mutants-1        64824e1  mutants, no draw         --        --        --     --        --   --
+   bench-lanes3     6fc9df8  bench, 12 runs           --        --        --     --        --   --
+   mutants-2        bb278ae  mutants, 23 of 30        --        --        --     --        --   --
+   place-lanes3     61da480  placement, repair (3_6)  +50.0     0         --     0         --   14,501
+   early-lanes3     0eccc9e  early sign-off, 3_3      --        --        --     --        --   --
+   mutants-3        0eccc9e  mutants, 25 of 30        --        --        --     --        --   --
+   route-lanes3     c4582ae  GDS, partial sign-off    +60.1     0         +5.6   2,760     0    20,213
+   grt-m6half       b311895  global route             --        --        --     2,986     --   --
+   coverage-1       28d21c9  coverage                 --        --        --     --        --   --
+   fence-test-1     dfd4c6d  global route             --        --        --     7,237     --   --
+   fence-test-2     bc5213d  GDS, flow report         +31.9     0         --     966       0    --
+   mutants-4        56f3e35  mutants, 25 of 30        --        --        --     --        --   --
+   mutants-5        86c024a  mutants, 26 of 30        --        --        --     --        --   --
+   full-pass-1      94fe477  GDS, whole sign-off      +8.3      0         +5.4   821       0    19,974
+   full-pass-2      1e2d79f  GDS, SIGNOFF PASS        +8.3      0         +5.4   821       0    19,974
+   eco-1            98dfe0a  ECO, stopped             --        --        --     --        --   --
+   eco-2            98dfe0a  ECO, partial sign-off    -22.5     -65.5     +3.4   --        --   --
+   eco-3            98dfe0a  ECO, partial sign-off    +13.5     0         +1.0   --        --   --
+   eco-4            98dfe0a  ECO, port step only      --        --        --     --        --   --
+   eco-5            98dfe0a  ECO, partial sign-off    +9.0      0         +1.1   --        --   --
+   eco-6            98dfe0a  ECO, router's report     +12.0     0         +3.3   --        --   --
+   eco-7            98dfe0a  ECO, router's report     +11.8     0         +3.2   --        --   --
+   eco-8            98dfe0a  ECO, partial sign-off    +13.3     0         +1.1   --        --   --
+   eco-9            98dfe0a  ECO, router's report     +11.7     0         +5.0   --        --   --
+   eco-full-1       e270253  ECO, SIGNOFF OPEN        +13.3     0         +2.4   --        0    19,999
+   full-pass-3      49d314a  GDS, SIGNOFF PASS        +8.3      0         +5.4   821       0    19,974
+   full-pass-3      49d314a  ECO, SIGNOFF OPEN        +13.3     0         +2.4   --        0    19,999
+   stall-rings      7a9368f  bench, 12 runs           --        --        --     --        --   --
+   mutants-6        7a9368f  mutants, 26 of 30        --        --        --     --        --   --
+   views-1          7a9368f  hand-off views, FAIL     --        --        --     --        --   --
+   hold-margin      49d314a  FF hold, estimates       --        --        +5.4   --        --   --
+   clock-trunk      7a9368f  trials 1-8, timing       +6.4      0         +12.4  --        --   19,798
+   full-pass-4      0216ff1  GDS, SIGNOFF PASS        +60.7     0         +7.7   --        0    20,358
+   full-pass-4      0216ff1  ECO, electrical FAIL     +60.4     0         +4.1   --        --   --
+   full-pass-5      a678b5f  GDS, SIGNOFF PASS        +30.0     0         +7.6   --        0    20,541
+   full-pass-5      a678b5f  ECO, SIGNOFF PASS        +29.9     0         +2.6   --        0    20,548
+   views-2          a678b5f  hand-off views, FAIL     --        --        --     --        --   --
+   release-1        fd1eac3  GDS, release bars, PASS  +30.0     0         +7.6   --        0    20,541
+   release-1        fd1eac3  ECO, release bars, PASS  +29.9     0         +2.6   --        0    20,548
+   release-1        fd1eac3  hand-off views, FAIL     --        --        --     --        --   --
+   release-chk      5824e7f  GDS, PASS, then cut off  --        --        --     --        --   --
+   port-nets-1      0ed9320  port net query           --        --        --     --        --   --
+   port-trial-1     0ed9320  GDS, slack, views PASS   +24.4     0         +9.3   --        --   --
+   port-trial-1     0ed9320  ECO, slack, views PASS   +24.4     0         +3.1   --        --   --
+   full-pass-6      a1c2666  GDS, SIGNOFF PASS        +24.4     0         +9.3   --        0    20,582
+   full-pass-6      a1c2666  ECO, SIGNOFF PASS        +24.4     0         +3.1   --        0    20,588
+   release-1.1      5addcde  GDS, release bars, PASS  +24.4     0         +9.3   --        0    20,582
+   release-1.1      5addcde  ECO, release bars, PASS  +24.4     0         +3.1   --        0    20,588
+   release-1.1      5addcde  hand-off views, PASS     --        --        --     --        --   --
+   power-1          5addcde  power split, bench run   --        --        --     --        --   --
+   xbar-region-1    0f116ef  GDS, slack, electrical   +52.6     0         +4.0   126       --   20,214
+   ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
 stock placement it was -409.6 ps (TNS -128,891 ps) at four lanes and -115.4
@@ -155,3 +156,9 @@ every corner, within 0.28 ps. A release is named by its commit: release
 Run power-1 built nothing. It split the workload power of run
 release-1.1's first stepping by cell class and counted the memories'
 accesses in the testbench's workload run on the RTL of commit 5addcde.
+
+Run xbar-region-1 built release 1.1's layout to global routing as its
+baseline (bit for bit, up to that stage), then the crossbar region sized
+from its group (the change of commit 922b848) to GDS, on release 1.1's
+RTL, and ran the sign-off's slack, clocks and electrical groups on it. Its overflow is global routing's count
+after its passes, before the stage's repairs. DRC was not judged.
