@@ -72,6 +72,8 @@ a dash means the stage did not produce the figure.
    release-1.1      5addcde  hand-off views, PASS     --        --        --     --        --   --
    power-1          5addcde  power split, bench run   --        --        --     --        --   --
    xbar-region-1    0f116ef  GDS, slack, electrical   +52.6     0         +4.0   126       --   20,214
+   scan-leaf-1      0f116ef  GDS, timing              +10.8     0         +4.7   --        --   --
+   scan-leaf-1      0f116ef  ECO, timing              +14.6     0         +6.5   --        --   --
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -162,3 +164,8 @@ baseline (bit for bit, up to that stage), then the crossbar region sized
 from its group (the change of commit 922b848) to GDS, on release 1.1's
 RTL, and ran the sign-off's slack, clocks and electrical groups on it. Its overflow is global routing's count
 after its passes, before the stage's repairs. DRC was not judged.
+
+Run scan-leaf-1 built release 1.1's placement with the scan chains stitched
+again on the built clock tree and the hold margins of 10 and 8 ps (the
+changes of commits 6459ed4 and 989b617, on release 1.1's RTL), and ran the
+sign-off's timing groups on both steppings; its area is in its record.
