@@ -205,15 +205,18 @@ proc scan_drive_output {port source} {
         $bterm disconnect
         $bterm connect $source
     }
+    # Removing a dead driver can take the old net with it.
+    set old_name [$old getName]
     set old_driver [scan_driver $old]
     if {$old_driver ne "NULL"} {
         scan_remove_dead [$old_driver getInst]
     }
+    set old [[ord::get_db_block] findNet $old_name]
 
     # Synthesis may share the port's tie net with other constant loads. The
     # net then outlives the stitch under the port's name, and a netlist
     # written from the layout joins the two by name.
-    if {[$old getName] eq $port && [llength [$old getITerms]] > 0} {
+    if {$old ne "NULL" && $old_name eq $port && [llength [$old getITerms]] > 0} {
         $old rename [string map {[ _ ] _} $port]tie
     }
 }
