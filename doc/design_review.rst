@@ -73,3 +73,40 @@ The table lists every finding with its severity and coverage.
    S4   A lane could not check the number of a       serious   the dispatcher gives each lane the      run ``errors`` (wrong marker inside a
         restart marker inside its subsegment                   next marker's number                    subsegment)
    ===  ===========================================  ========  ======================================  =====================================
+
+3. Release 1.2: memory clocks
+=============================
+
+The plan of the gated memory clocks (specification, section 5.1, with the
+clock tree of section 9) was reviewed against the requirements alone, by
+working the two-cycle recurrences, a read after a gated idle stretch,
+reset, scan shift and capture, the stall run and an index memory gated
+while the other image writes through it cycle by cycle. The recurrences,
+the read after idle, shift and capture, the stall run and the index case
+worked as planned. Findings M1 to M6 are listed in the table below.
+
+.. table:: Review findings on the memory clocks
+
+   ===  ===========================================  ========  ======================================  =====================================
+   No.  Failing case                                 Severity  Fix                                     Covered by
+   ===  ===========================================  ========  ======================================  =====================================
+   M1   The plan named an ICGx1 in the wrapper and   serious   the clock tree hook sizes each memory   sign-off ``electrical`` and the clock
+        an ICGx5 in the layout but no step that               gate to ICGx5 when it hangs it on the   tree report's slew lines (memory gate
+        sizes it, and an ICGx1 would drive the 25             tree, stated in section 9               outputs 71.3 ps at SS at most, run
+        fF pin over the 100 ps limit                                                                  memory-gates-1)
+   M2   A gate tapped from a leaf behind a register  serious   the tap is found by walking from the    bench on the final netlist
+        clock gate would clock its memory only when           clock port through buffers and          (sign-off ``gatesim``) and the
+        both enables are high, and decode reads               inverters only, stated in section 9     netlist-to-RTL comparison (``rtl``),
+        would be lost                                                                                 which fail on a lost memory edge
+   M3   At the first edge of reset an access set up  minor     claim restated from the second edge     white-box memory clock check, which
+        before reset completes, against the plan's            of reset                                compares every edge with the enable,
+        claim that no memory is clocked in reset                                                      in run ``reset``
+   M4   The later memory edge costs the memory       minor     hold of the memory inputs measured at   run record memory-gates-1 (worst
+        inputs hold, and the plan counted only                FF and hold buffers counted against     memory input hold +12.4 ps at FF,
+        setup                                                  the 10% limit in the layout             hold buffers 13,116)
+   M5   If the old buffer stood at the tap, moving   minor     the old buffer stood at the pin too,    clock tree report (register arrival
+        the gate to the pin would load the leaf's             stated in section 5.1                   and slew at each level, run
+        input net with the wire                                                                       memory-gates-1)
+   M6   Sixteen memories at 2.421 mW make 38.7 mW,   minor     corrected                               none needed
+        not 38.8
+   ===  ===========================================  ========  ======================================  =====================================

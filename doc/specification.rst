@@ -573,26 +573,89 @@ part of it, so the view errs on the safe side. The inputs' setup and hold
 figures agree with the layout within 0.01 ps (run record views-2), and the
 input port nets were left as they are.
 
+8.2 Crossbar region
+-------------------
+
+The crossbar's cells are held in a placement region under the bank row.
+It spans the row, eight banks and four 20 um channels (213.76 um), and
+reaches down from the banks' halo. The placer keeps every other cell out of
+a region, whatever the type set in the database, so a row of the region
+that the crossbar leaves empty is lost to the rest of the core. The region
+is therefore sized from the group's cell area at the density at which the
+rest of the core is placed.
+
+The group is found by name at the floorplan: the banks' read registers and
+their clock gates (1,032 cells), the reader registers (650 cells) and the
+gates between them (2,706 cells). Its area is counted as in the table
+below, which ``flow/macro_place.tcl`` computes at every floorplan.
+
+.. table:: Crossbar region at ``LANES`` = 3
+
+   ==============================================  =====================================
+   Item                                            Value
+   ==============================================  =====================================
+   registers, at the area of their scan flops      612 um2
+   gates at the floorplan                          373 um2
+   gates, counted twice                            746 um2
+   group                                           1,358 um2
+   placement density (``PLACE_DENSITY``)           0.55
+   region                                          2,470 um2
+   height under the row, to a row boundary         11.66 um, 2,492 um2
+   region in the die                               (112.10, 66.69) to (325.86, 78.35) um
+   ==============================================  =====================================
+
+Registers are counted at the area of their scan flops, which replace them
+after the floorplan. Gates are counted twice because the repairs up to
+global routing put their buffers into the group of the cells that they
+drive. In release 1.1 the group's gates grew from 373 to 741 um2 by
+global routing, and its registers, sized up by the repairs, took 632 um2,
+1,373 um2 in all, which the count above meets within 2%.
+
+The density is the placer's target, 0.55. It holds only while the rest of
+the core stays below it, because the placer raises its target to the real
+utilization where that is higher. In release 1.1 the region was 13,952
+um2, and at global placement it held 983 um2 of cells (7.1%) while the
+rest of the core held 15,476 um2 in 27,029 um2 (57.3%). The placer then
+raised its target there to 0.58, and later to 0.64. With the region sized
+as above, the rest of the core has 38,358 um2 free, and its utilization at
+global placement is 40.3%, so both are placed at 0.55. At global routing
+the region holds 1,284 um2 (51.5%) and the rest of the core 48.7%, against
+9.8% and 70.2% in release 1.1 (run xbar-region-1).
+
+The region stays closed to other cells. At this size it has no room to
+spare, and lane or skim logic placed among the crossbar's gates would
+bring its own east-west wires under the channels' mouths, where run
+fence-test-1 found the overflow. The type in the database stays INCLUSIVE.
+The placer holds other cells out of it all the same, and an EXCLUSIVE
+region of the same box gave the same free area for the rest of the core
+and no other cell in the region after legalization, with a wire length
+within 0.6% at global placement (run xbar-region-1).
+
 9. Clock tree
 =============
 
-The macros' clock pins are taken off the clock before the tree is built and
-hung on the register tree after it, so that the macros are clocked with the
-flops that feed them. Each macro gets a BUFx6f of its own on the input net
-of its nearest register leaf buffer. A copy of the leaf's cell, a BUFx3 in
-one case, drove a macro's 25 fF clock pin at 107.8 ps at SS (run
-full-pass-4). The tree builder is bounded to 40 ps of skew and an
-80 ps sink slew at the slow corner, which keeps the clock-pin slew under 60
-ps at the typical corner. The constraints are read again after the tree so
-that the port budgets follow the mean arrival, and hold is repaired with 15
-ps of margin over the 5 ps uncertainty.
+The macros' clock gates (section 5.1) are taken off the clock before the
+tree is built and hung on the register tree after it, so that the macros
+are clocked with the flops that feed them. Each gate is clocked from the
+input net of its macro's nearest register leaf buffer, found by walking
+down from the clock port through buffers and inverters only, so that no
+leaf behind a register clock gate is ever chosen. The gate stands at the
+macro's clock pin and is sized from ICGx1 to ICGx5, so that it drives the
+25 fF pin directly. A copy of a leaf's cell, a BUFx3 in one case, once
+drove such a pin at 107.8 ps at SS (run full-pass-4), and an ICGx1 is
+weaker still. The tree builder is bounded to 40 ps of skew and an 80 ps
+sink slew at the slow corner, which keeps the clock-pin slew under 60 ps at
+the typical corner. Once the tree is built the scan chains are stitched
+again (section 9.1), the constraints are read again so that the port
+budgets follow the mean arrival, and hold is repaired with 10 ps of margin
+over the 5 ps uncertainty (section 9.2).
 
 The tree is built under the second stepping's 100 ps transition limit,
 since the late change freezes it and the sign-off's timer holds the pins of
 a propagated clock to the data-path limit. No two cells of the tree stand
 more than 90 um apart. Without that bound one buffer drove a 219 um trunk
 net, which reached 104.5 ps at SS (run record clock-trunk). The aim is 90
-ps at SS on every clock net, the memories' clock buffers included.
+ps at SS on every clock net, the memories' clock gates included.
 
 After global routing, and after the repairs of that stage, each output
 gets its buffer at the pin (section 8.1), and the slew repair then runs
@@ -618,6 +681,92 @@ clock-pin slew at TT is 45.4 ps, and no clock net reaches 90 ps at SS
 
 The 19,348 registers behind clock gates arrive 1.0 ps later on average
 than the 9,567 without one at SS (run full-pass-5).
+
+The latest registers are the bank read registers and the reader registers
+of the crossbar region. Each of their 13 clock gates clocks 128 flops
+spread over 50 to 125 um of that region and stands at one end of them, so
+three levels of buffers follow the gate, and the tree builder's skew bound
+does not reach across a gate. In release 1.1 all 804 registers over 440 ps
+at SS were in these groups, the latest at 489.3 ps. Their late capture
+clock costs about a quarter of the hold buffers that can be traced to
+their endpoint (run scan-leaf-1).
+
+9.1 Scan chains
+---------------
+
+Every flip-flop is a scan flop (SDFH, QN only) on one of eight chains from
+``scan_in[c]`` to ``scan_out[c]``. The chains are stitched twice. At
+placement they follow location, so that the placed database has whole
+chains for the layout check and the early sign-off. Once the clock tree is
+built, and before its repair, the clock tree hook stitches them again leaf
+by leaf, so that a hop changes clock leaf only between leaves and the hold
+repair need not pay for skew between branches.
+
+The flops are grouped by the clock net at their pin, which puts the flops
+behind a clock gate under the gate's own leaves. Whole leaves are shared
+out into eight sectors of equal count around the scan pins, and a leaf on
+a sector boundary is split between two chains. Each chain goes out through
+the inner half of its sector and back through the outer half, in bands of
+10 um of distance, and the flops of each leaf are swept towards the next
+leaf, so both ends of a chain lie near its pins. The chains differ in
+length by at most one flop, the reset synchronizer's first stage never
+ends a chain, and each scan output keeps its pin buffer.
+
+The hops of both stitches on the same tree are compared below.
+
+.. table:: Scan hops on the tree of release 1.1 (run scan-leaf-1)
+
+   =======================  ============  ============
+   Figure                   By location   By leaf
+   =======================  ============  ============
+   hops                     28,905        28,907
+   hops that change leaf    22,824        1,495
+   of them, parent too      19,824        1,268
+   scan wire, Manhattan     111,509 um    108,343 um
+   flops in a chain         3,614, 3,615  3,614, 3,615
+   =======================  ============  ============
+
+9.2 Hold repair margins
+-----------------------
+
+The flow repairs hold on estimated wires, after the tree on placement
+estimates and after global routing on the global route estimates, and the
+sign-off times the extracted layout. Its margin must cover the fall of
+slack from the last estimate to extraction at FF on the endpoints that the
+repair leaves near its margin. Run hold-margin measured that fall on the
+4,890 endpoints under 20 ps in the global route estimate: 0.0 ps on
+average and 9.5 ps at worst, nearly all of it a change of skew between
+branches of the tree. The first stepping therefore repairs to 10 ps over
+the 5 ps uncertainty. That run had chains by location. Chains by leaf take
+most scan hops off branch skew, so the fall is expected to be smaller on
+them, but that was not measured.
+
+The second stepping's 5 ps of added uncertainty is not paid in advance by
+the first stepping. The late change repairs it on its own extraction of
+the routed wires. Its view and the sign-off's still differ: in run
+hold-margin it repaired to 5 ps and the sign-off found +2.4 ps, 2.6 ps
+lower. It therefore repairs to 8 ps over the 10 ps uncertainty, so that
+the sign-off keeps at least 5 ps.
+
+The result is given below.
+
+.. table:: Hold repair and its result (release 1.1 against run scan-leaf-1)
+
+   =================================  ============  ============
+   Figure                             Release 1.1   scan-leaf-1
+   =================================  ============  ============
+   repair margin, first stepping      15 ps         10 ps
+   repair margin, late change         5 ps          8 ps
+   hold buffers, first stepping       16,877        4,330
+   share of cell area, first          6.75%         1.80%
+   hold buffers, second stepping      16,877        4,391
+   share of cell area, second         6.75%         1.82%
+   hold slack at FF, first            +9.3 ps       +4.7 ps
+   hold slack at FF, second           +3.1 ps       +6.5 ps
+   setup slack at SS, first           +24.4 ps      +10.8 ps
+   setup slack at SS, second          +24.4 ps      +14.6 ps
+   cells added by the late change     86            135
+   =================================  ============  ============
 
 10. Late change
 ===============
@@ -649,11 +798,17 @@ steps are as follows.
    driven from its pin (section 8.1), no port net reaches 80 ps and the
    step buffers none (run full-pass-6).
 3. The router's own repair works on extracted parasitics in rounds: slew
-   10% inside the limit, hold 5 ps over the uncertainty, and 12 ps of
-   setup slack kept in the flow's constraints. Each round is routed and
-   extracted again and taken back if it loses.
+   10% inside the limit, hold 8 ps over the uncertainty (section 9.2), and
+   12 ps of setup slack kept in the flow's constraints. Each round is
+   routed and extracted again and taken back if it loses.
 4. The start's fill cells come back wherever no new buffer stands, and the
    gaps get new fill. No start cell may have moved, changed size or gone.
+
+The first stepping pays no hold margin in advance for the second, so the
+late change takes on every endpoint that it reads under 13 ps over the
+first stepping's 5 ps uncertainty. In run scan-leaf-1 it added
+135 cells, 0.11% of the start's 127,146 instances, well within the 2%
+that the base margins are chosen for.
 
 The routed netlist is proved equivalent to the RTL, and the second
 stepping has its own sign-off configuration, ``signoff/jhd_slice_eco.toml``,
