@@ -110,8 +110,8 @@ register's clock 247.8 ps. Global routing's repair had left every hold
 path at 15 ps or more on its estimate, so detailed routing took about 17
 ps from this one. The clock tree was built anew on the new placement, and
 the flow's setup skew grew from 221.4 to 256.7 ps. The repair at global
-routing also added 8,780 hold buffers against 6,618, most of them on scan
-inputs (SI).
+routing also added 8,780 hold buffers against 6,618, and its worst
+endpoint, before and after, was a scan input (SI).
 
 Sign-off timing
 ===============
@@ -157,21 +157,50 @@ Setup gained 28 ps at SS. The worst path is now a skim path,
 ``u_skim.bc_size[3]`` to ``u_skim.predictor[1][0][9]``, where release 1.1
 had a lane path (``g_lane[1].u_lane.bit_pointer[3]`` to
 ``g_lane[1].u_lane.ab_room[6]``). Hold lost 5.3 ps, so the late change,
-which raises the hold uncertainty to 10 ps, would start from a path that
-misses by about 1 ps. The hold buffers grew to 8.10% of the cell area,
-against the limit of 10%.
+which raises the hold uncertainty to 10 ps, starts from a path that misses
+by about 1 ps. The hold buffers grew to 8.10% of the cell area, against
+the limit of 10%.
+
+Late change
+===========
+
+The late change ran on this layout with the parasitics of the sign-off
+run above (``make flow-eco``, ``ECO_SPEF_DIR`` set to that run's folder),
+then its equivalence proof, the sign-off's slack and electrical groups on
+the second stepping and ``make late-change-check``:
+
+.. code-block:: text
+
+   ECO before, sign-off parasitics: fast worst setup 339.9 ps, hold -3.5 ps
+   ECO cells: 46 added, 0 start cells resized, 0 moved, 0 removed
+   ECO after, extracted: fast worst setup 336.3 ps, hold 5.2 ps
+   eqcheck exit 0
+   PASS  electrical   13 of 13 items passed, 626 s
+   PASS  slack        36 of 36 items passed, 629 s
+   figures: period_ns=1.111 setup_slack_ns=0.052629 hold_slack_ns=0.004541
+   PASS signal_slew: 0 of 130072 signal nets at or over 100 ps at SS (worst net30613, 91.1 ps)
+   PASS signal_slew: 0 of 130072 signal nets at or over 100 ps at FF (worst g_lane[1].u_lane.u_source._0850_, 70.2 ps)
+
+The second stepping keeps +52.6 ps of setup at SS and +4.5 ps of hold at
+FF with 10 ps of uncertainty (release 1.1: +24.4 and +3.1 ps), and the
+late change added 46 cells against 86. Its worst hold path is now the
+read register ``u_bank_array.g_bank[7].data[69]``.
 
 Not checked
 ===========
 
 Run on this layout besides the above: CI's checks of the placed design
 (``make flow-ci``, exit status 0, 898 cells inside macro halos before
-detailed placement, not judged there) and the equivalence proof of its
-placed netlist (``make flow-equiv``, eqcheck exit 0).
+detailed placement, not judged there), the equivalence proofs of its
+placed and routed netlists (``make flow-equiv`` and ``make routed-equiv``,
+eqcheck exit 0), ``make port-nets`` on the first stepping (PASS, 273
+output nets) and ``scripts/check_cells.py`` on both steppings (PASS).
 
-Not run: the rest of the sign-off and the own checks of ``make signoff``
-(DRC, LVS, power and IR drop, mutants, the bench on netlists), the late
-change and its sign-off, the hand-off views and the early sign-off. The
+Not run: the rest of the sign-off and of the own checks of ``make
+signoff`` (among them DRC, LVS, power and IR drop, mutants, the bench on
+netlists, the scan shift simulation and the record's 2% comparison), the
+clocks group on the second stepping, the hand-off views and the early
+sign-off. The
 region's type was tried as EXCLUSIVE through placement only, from the
 same floorplan: the rest of the core had the same free area (38,358 um2),
 no other cell stood in the region after legalization, and the global

@@ -72,6 +72,7 @@ a dash means the stage did not produce the figure.
    release-1.1      5addcde  hand-off views, PASS     --        --        --     --        --   --
    power-1          5addcde  power split, bench run   --        --        --     --        --   --
    xbar-region-1    0f116ef  GDS, slack, electrical   +52.6     0         +4.0   126       --   20,214
+   xbar-region-1    0f116ef  ECO, slack, electrical   +52.6     0         +4.5   --        --   20,217
    scan-leaf-1      0f116ef  GDS, timing              +10.8     0         +4.7   --        --   --
    scan-leaf-1      0f116ef  ECO, timing              +14.6     0         +6.5   --        --   --
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
@@ -162,8 +163,10 @@ accesses in the testbench's workload run on the RTL of commit 5addcde.
 Run xbar-region-1 built release 1.1's layout to global routing as its
 baseline (bit for bit, up to that stage), then the crossbar region sized
 from its group (the change of commit 922b848) to GDS, on release 1.1's
-RTL, and ran the sign-off's slack, clocks and electrical groups on it. Its overflow is global routing's count
-after its passes, before the stage's repairs. DRC was not judged.
+RTL, and ran the sign-off's slack, clocks and electrical groups on it,
+then the late change with the sign-off's slack and electrical groups. Its
+overflow is global routing's count after its passes, before the stage's
+repairs. DRC was not judged.
 
 Run scan-leaf-1 built release 1.1's placement with the scan chains stitched
 again on the built clock tree and the hold margins of 10 and 8 ps (the
