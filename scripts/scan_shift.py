@@ -265,9 +265,16 @@ def cell_models(work, netlist_masters, library, timeout):
         modelled = set(re.findall(r"^module\s+(\S+?)\s*\(", models.read(), flags=re.M))
     for model in glob.glob(os.path.join(ROOT, "tb/models/*.v")):
         modelled.add(os.path.splitext(os.path.basename(model))[0])
+    # The layout sizes some clock gates up. Every size and flavour of the
+    # kit's ICG has the function of the ICGx1 model in tb/models.
     physical = os.path.join(work, "physical_cells.v")
     with open(physical, "w") as stubs:
         for master in sorted(netlist_masters - modelled):
+            if re.fullmatch(r"ICGx\w+_ASAP7_75t_(R|L|SL)", master) and "ICGx1_ASAP7_75t_R" in modelled:
+                stubs.write(f"module {master} (output wire GCLK, input wire ENA, input wire SE, input wire CLK);\n"
+                            f"  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\n"
+                            "endmodule\n")
+                continue
             if library.get(master) is None or not library[master].is_physical:
                 raise CheckError(f"no simulation model of {master}")
             stubs.write(f"module {master}; endmodule\n")
