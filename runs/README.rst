@@ -71,6 +71,7 @@ a dash means the stage did not produce the figure.
    release-1.1      5addcde  ECO, release bars, PASS  +24.4     0         +3.1   --        0    20,588
    release-1.1      5addcde  hand-off views, PASS     --        --        --     --        --   --
    power-1          5addcde  power split, bench run   --        --        --     --        --   --
+   memory-gates-1   8a682f0  GDS, slack, power        +43.8     0         +7.4   --        --   --
    xbar-region-1    0f116ef  GDS, slack, electrical   +52.6     0         +4.0   126       --   20,214
    xbar-region-1    0f116ef  ECO, slack, electrical   +52.6     0         +4.5   --        --   20,217
    scan-leaf-1      0f116ef  GDS, timing              +10.8     0         +4.7   --        --   --
