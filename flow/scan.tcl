@@ -27,7 +27,8 @@ proc scan_driver {net} {
 }
 
 # First stages of the reset synchronizer: flops that sample rst_n through
-# buffers and inverters.
+# buffers and inverters. The port buffer may be sized to a delay buffer
+# (HB1xp67), which once let a first stage end a chain.
 proc scan_first_stages {} {
     set first_stages {}
     set nets [list [[[ord::get_db_block] findBTerm rst_n] getNet]]
@@ -36,12 +37,15 @@ proc scan_first_stages {} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master] && [$iterm isInputSignal]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
                 lappend first_stages $inst
             }
         }
+    }
+    if {![llength $first_stages]} {
+        error "Scan stitch: no first stage of the reset synchronizer found from rst_n"
     }
     return $first_stages
 }
