@@ -10,7 +10,7 @@ Each run that decided something has a record in this folder, named by its
 date and run name. ``signoff.csv`` is generated: ``signoff run
 signoff/jhd_slice.toml --record`` writes the main figures of a whole
 sign-off run there, and later runs must stay within 2% of them. It was
-last written by run full-pass-5, at commit a678b5f. The table
+last written by run full-pass-8, at commit 8bbcc29. The table
 below gives the stage each run reached and its main figures. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) unless a record says otherwise;
 a dash means the stage did not produce the figure.
@@ -76,6 +76,9 @@ a dash means the stage did not produce the figure.
    xbar-region-1    0f116ef  ECO, slack, electrical   +52.6     0         +4.5   --        --   20,217
    scan-leaf-1      0f116ef  GDS, timing              +10.8     0         +4.7   --        --   --
    scan-leaf-1      0f116ef  ECO, timing              +14.6     0         +6.5   --        --   --
+   full-pass-7      60c95b8  GDS, crossings FAIL      --        --        --     --        --   --
+   full-pass-8      8bbcc29  GDS, SIGNOFF PASS        +5.8      0         +8.0   --        0    19,062
+   full-pass-8      8bbcc29  ECO, SIGNOFF PASS        +9.6      0         +7.6   --        0    19,066
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
