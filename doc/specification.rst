@@ -663,33 +663,33 @@ once more, over the wires that lead to those buffers too. Setup is
 repaired to a 15 ps margin, which also stops hold repair from padding a
 path beyond that setup slack.
 
-In run full-pass-5 the clock tree report gave the nominal insertion delays
-below. The port registers lie within 15.0 ps of the mean arrival of all
-registers at SS, the memory clock pins within 32.9 ps, the worst
-clock-pin slew at TT is 45.4 ps, and no clock net reaches 90 ps at SS
-(worst 81.4 ps, at a clock gate's output).
+In run full-pass-8 the clock tree report gave the nominal insertion delays
+below. The port registers lie within 14.0 ps of the mean arrival of all
+registers at SS, the memory clock pins within 22.6 ps, the worst
+clock-pin slew at TT is 30.3 ps, and no clock net reaches 90 ps at SS
+(worst 87.6 ps).
 
-.. table:: Clock insertion delay at SS (run full-pass-5)
+.. table:: Clock insertion delay at SS (run full-pass-8)
 
    ==============  ======  ==============================
    Sinks           Count   Least / mean / most (ps)
    ==============  ======  ==============================
-   registers       28,915  378.8 / 399.5 / 488.3
-   port registers  412     384.5 / 397.7 / 406.6
-   memories        16      399.9 / 420.8 / 432.4
+   registers       28,915  373.4 / 395.5 / 425.4
+   port registers  412     381.4 / 391.9 / 397.5
+   memories        16      399.1 / 409.6 / 418.0
    ==============  ======  ==============================
 
-The 19,348 registers behind clock gates arrive 1.0 ps later on average
-than the 9,567 without one at SS (run full-pass-5).
-
-The latest registers are the bank read registers and the reader registers
-of the crossbar region. Each of their 13 clock gates clocks 128 flops
-spread over 50 to 125 um of that region and stands at one end of them, so
-three levels of buffers follow the gate, and the tree builder's skew bound
-does not reach across a gate. In release 1.1 all 804 registers over 440 ps
-at SS were in these groups, the latest at 489.3 ps. Their late capture
-clock costs about a quarter of the hold buffers that can be traced to
-their endpoint (run scan-leaf-1).
+In release 1.1 the registers spread from 378.8 to 488.3 ps at SS. The
+latest were the bank read registers and the reader registers of the
+crossbar region. Each of their 13 clock gates clocks 128 flops, which
+spread over 50 to 125 um of the 65 um tall region with the gate at one
+end, so three levels of buffers followed the gate, and the tree builder's
+skew bound does not reach across a gate. All 804 registers over 440 ps were
+in these groups, and their late capture clock cost about a quarter of the
+hold buffers that could be traced to an endpoint (run scan-leaf-1). With
+the region sized from its cells (section 8.2) these groups are compact,
+and the latest register arrives at 425.4 ps, so the tree's settings were
+left as they were (run full-pass-8).
 
 9.1 Scan chains
 ---------------
@@ -750,22 +750,21 @@ the sign-off keeps at least 5 ps.
 
 The result is given below.
 
-.. table:: Hold repair and its result (release 1.1 against run scan-leaf-1)
+.. table:: Hold repair and its result (release 1.1 against run full-pass-8)
 
    =================================  ============  ============
-   Figure                             Release 1.1   scan-leaf-1
+   Figure                             Release 1.1   full-pass-8
    =================================  ============  ============
    repair margin, first stepping      15 ps         10 ps
    repair margin, late change         5 ps          8 ps
-   hold buffers, first stepping       16,877        4,330
-   share of cell area, first          6.75%         1.80%
-   hold buffers, second stepping      16,877        4,391
-   share of cell area, second         6.75%         1.82%
-   hold slack at FF, first            +9.3 ps       +4.7 ps
-   hold slack at FF, second           +3.1 ps       +6.5 ps
-   setup slack at SS, first           +24.4 ps      +10.8 ps
-   setup slack at SS, second          +24.4 ps      +14.6 ps
-   cells added by the late change     86            135
+   scan hops that change clock leaf   22,824        1,341
+   hold buffers, first stepping       16,877        5,827
+   share of cell area, first          6.75%         2.47%
+   hold buffers, second stepping      16,877        5,846
+   share of cell area, second         6.75%         2.47%
+   hold slack at FF, first            +9.3 ps       +8.0 ps
+   hold slack at FF, second           +3.1 ps       +7.6 ps
+   cells added by the late change     86            48
    =================================  ============  ============
 
 10. Late change
@@ -785,8 +784,8 @@ outputs, which the timer also applies to the pins of the propagated clock.
 
 The change keeps every cell of the start where it is and as it is:
 memories, registers, the clock tree and all logic. It only adds buffers,
-at most 3% of the start's 127,211 instances, which take free sites. The
-steps are as follows.
+at most 3% of the start's instances, which take free sites. The steps
+are as follows.
 
 1. The start's cells are locked and set dont_touch, and the fill cells are
    taken out. The placement fences of the port flops and the crossbar are
@@ -806,31 +805,32 @@ steps are as follows.
 
 The first stepping pays no hold margin in advance for the second, so the
 late change takes on every endpoint that it reads under 13 ps over the
-first stepping's 5 ps uncertainty. In run scan-leaf-1 it added
-135 cells, 0.11% of the start's 127,146 instances, well within the 2%
-that the base margins are chosen for.
+first stepping's 5 ps uncertainty. In run full-pass-8 it added 48 cells,
+0.04% of the start's instances, well within the 3% that the goal allows.
 
 The routed netlist is proved equivalent to the RTL, and the second
 stepping has its own sign-off configuration, ``signoff/jhd_slice_eco.toml``,
 with the same limits, a frozen table that compares the layout with the
 start (ports, pins and their order, outline, logic, clock tree and the
 placement of every start cell), and a goal of at most 3,816 cells added or
-resized.
+resized, 3% of release 1.0's 127,211 instances. The goal was not derived
+again for the smaller start of release 1.2, to which the late change added
+48 cells (run full-pass-8).
 
-.. table:: Second stepping against the first (run full-pass-5)
+.. table:: Second stepping against the first (run full-pass-8)
 
    =============================  =============  =============  ============
    Figure                         First          Second         Limit
    =============================  =============  =============  ============
    Hold uncertainty               5 ps           10 ps          --
-   Setup slack, SS                +30.0 ps       +29.9 ps       0
-   Hold slack, FF                 +7.6 ps        +2.6 ps        0
-   Worst pin transition, SS       101.1 ps       90.6 ps        140 / 100 ps
-   Worst clock-net pin, SS        81.4 ps        the same       100 ps
-   Cells added                    --             92             3,816
+   Setup slack, SS                +5.8 ps        +9.6 ps        0
+   Hold slack, FF                 +8.0 ps        +7.6 ps        0
+   Worst pin transition, SS       118.4 ps       91.6 ps        140 / 100 ps
+   Worst clock-net pin, SS        87.6 ps        the same       100 ps
+   Cells added                    --             48             3,816
    Cells moved or resized         --             0              --
-   Hold buffers, share of area    6.76%          6.76%          10%
-   Power at TT, workload          90.17 mW       90.17 mW       --
+   Hold buffers, share of area    2.47%          2.47%          10%
+   Power at TT, workload          57.11 mW       57.11 mW       --
    =============================  =============  =============  ============
 
 The first stepping's clock tree is built under the 100 ps limit (section
