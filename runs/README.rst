@@ -79,6 +79,9 @@ a dash means the stage did not produce the figure.
    full-pass-7      60c95b8  GDS, crossings FAIL      --        --        --     --        --   --
    full-pass-8      8bbcc29  GDS, SIGNOFF PASS        +5.8      0         +8.0   --        0    19,062
    full-pass-8      8bbcc29  ECO, SIGNOFF PASS        +9.6      0         +7.6   --        0    19,066
+   release-1.2      dbca2bf  GDS, release bars, PASS  +5.8      0         +8.0   --        0    19,062
+   release-1.2      dbca2bf  ECO, release bars, PASS  +9.6      0         +7.6   --        0    19,066
+   release-1.2      dbca2bf  hand-off views, PASS     --        --        --     --        --   --
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -176,3 +179,7 @@ Run scan-leaf-1 built release 1.1's placement with the scan chains stitched
 again on the built clock tree and the hold margins of 10 and 8 ps (the
 changes of commits 6459ed4 and 989b617, on release 1.1's RTL), and ran the
 sign-off's timing groups on both steppings; its area is in its record.
+
+Run release-1.2 rebuilt the layouts of run full-pass-8 bit for bit on a
+clean clone of commit dbca2bf, the commit that holds full-pass-8's record,
+and is release 1.2.
