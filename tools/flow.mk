@@ -14,7 +14,14 @@ space      := $(subst ,, )
 
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/jhd_slice.v
-RESULTS       = $(FLOW_BUILD)/results/asap7/jhd_slice/base
+FLOW_VARIANT ?= base
+RESULTS       = $(FLOW_BUILD)/results/asap7/jhd_slice/$(FLOW_VARIANT)
+
+# The grade of the constraints (constraints/jhd_slice.sdc): empty for the
+# 900 MHz steppings, 1g for the 1 GHz grade. Synthesis, every layout stage and
+# the checks read it from the environment.
+JHD_GRADE ?=
+export JHD_GRADE
 
 # ------------------------------------------------------------------------------
 # Synthesis (gatesyn)
@@ -38,6 +45,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(FLOW_BUILD) \
     OPENROAD_EXE=$(shell command -v laypnr) \
     NUM_CORES=$(THREADS) \
+    FLOW_VARIANT=$(FLOW_VARIANT) \
+    PRE_GLOBAL_ROUTE_TCL=$(JHD_ROOT)/tools/grt_estimate.tcl \
     SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*" \
     CTS_ARGS="$(CTS_OPTIONS)" \
