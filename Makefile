@@ -26,7 +26,8 @@ help:
 	@echo "internal-checks  the bench runs inside white-box checks"
 	@echo "signoff-function sign-off groups lock, design and bench"
 	@echo "ci               everything that CI runs"
-	@echo "signoff          the whole sign-off from a clean checkout"
+	@echo "signoff          the whole sign-off of all three configurations from a clean checkout"
+	@echo "signoff-1g       the 1 GHz grade's layout, sign-off and own checks alone"
 	@echo "late-change-counts  slew and hold counts for the late change, after signoff"
 	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
 	@echo "hold-margin-report hold slack at FF by endpoint class and port group, after signoff"
@@ -35,7 +36,7 @@ help:
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
 	@echo "signoff-eco      sign-off of the late change and its own checks, after eco"
 	@echo "routed-equiv     equivalence of the first stepping's routed netlist with the RTL, after signoff"
-	@echo "handoff          hand-off views of both steppings, after signoff"
+	@echo "handoff          hand-off views of both steppings and of the 1 GHz grade, after signoff"
 	@echo "views-check      read the hand-off views back and compare them with the layout, after handoff"
 
 # ------------------------------------------------------------------------------
@@ -114,13 +115,25 @@ PLACED_DEF = $(RESULTS)/$(CI_STAGE).def
 signoff-early: flow-ci
 	signoff run signoff/jhd_slice.toml --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean checkout: the layout to GDS, the command, then
-# the own checks. Every step runs; the target fails if any of them failed.
-# SIGNOFF_FLAGS goes to both sign-off runs (--release for the release bars,
-# --record to renew runs/signoff.csv).
+# Whole sign-off from a clean checkout: the layouts of the 900 MHz slice and
+# of the 1 GHz grade to GDS, side by side, then for each the command and the
+# own checks, the late change and its sign-off on the 900 MHz slice. Every
+# step runs; the target fails if any of them failed. SIGNOFF_FLAGS goes to
+# every sign-off run (--release for the release bars, --record to renew
+# runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 signoff:
+	$(MAKE) -j 2 layout layout-1g
+	status=0; \
+	$(MAKE) signoff-900m || status=1; \
+	$(MAKE) signoff-grade-checks || status=1; \
+	exit $$status
+
+# One configuration's layout, synthesis to GDS and DEF
+layout:
 	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final flow-def
+
+signoff-900m:
 	status=0; \
 	signoff run signoff/jhd_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jhd_slice || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --threads $(THREADS) || status=1; \
@@ -132,6 +145,47 @@ signoff:
 	$(MAKE) eco || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# The 1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The same RTL, pins, outline and floorplan, built in a folder of its own as
+# flow variant 1g, with the grade's figures of constraints/jhd_slice.sdc
+# (JHD_GRADE = 1g). It has no late change.
+GRADE_BUILD   = $(BUILD)/flow-1g
+GRADE_MAKE    = $(MAKE) FLOW_BUILD=$(CURDIR)/$(GRADE_BUILD) FLOW_VARIANT=1g JHD_GRADE=1g
+GRADE_RESULTS = $(GRADE_BUILD)/results/asap7/jhd_slice/1g
+GRADE_OUT     = $(BUILD)/signoff/jhd_slice_1g
+
+.PHONY: layout layout-1g signoff-900m signoff-1g signoff-grade-checks outline-check ci-1g
+
+layout-1g:
+	$(GRADE_MAKE) layout
+
+signoff-1g: layout-1g
+	$(MAKE) signoff-grade-checks
+
+# The grade's sign-off and own checks: scan shift, cells, port nets, clock
+# tree, and its outline and pins against the 900 MHz layout
+signoff-grade-checks:
+	status=0; \
+	JHD_GRADE=1g signoff run signoff/jhd_slice_1g.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_OUT) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(GRADE_RESULTS)/6_final.v --threads $(THREADS) \
+	    --work $(BUILD)/checks/scan_shift_1g || status=1; \
+	$(PYTHON) scripts/check_cells.py --def $(GRADE_RESULTS)/6_final.def --floorplan $(GRADE_RESULTS)/2_1_floorplan.def \
+	    || status=1; \
+	$(MAKE) port-nets PORT_STEPPING=1g || status=1; \
+	$(MAKE) clock-tree-report CLOCK_RESULTS=$(GRADE_RESULTS) CLOCK_OUT=$(GRADE_OUT) CLOCK_LOG=clock_tree_1g || status=1; \
+	$(MAKE) outline-check || status=1; \
+	exit $$status
+
+# The grade drops into the 900 MHz slice's spine slot: its die and every pin
+# (name, layer, shape, place and orientation) equal the 900 MHz layout's.
+OUTLINE_REFERENCE ?= $(RESULTS)/6_final.def
+
+outline-check:
+	$(PYTHON) scripts/outline_check.py --def $(GRADE_RESULTS)/6_final.def --reference $(OUTLINE_REFERENCE)
 
 # What the late change will repair, on the routed slice with the sign-off's
 # parasitics, at FF and SS
@@ -153,7 +207,11 @@ late-change-counts:
 PORT_STEPPING ?= base
 
 port-nets:
-	@if [ "$(PORT_STEPPING)" = eco ]; then layout=$(ECO_RESULTS); spef=$(ECO_OUT); else layout=$(RESULTS); spef=$(SIGNOFF_OUT); fi; \
+	@case "$(PORT_STEPPING)" in \
+	    eco) layout=$(ECO_RESULTS); spef=$(ECO_OUT);; \
+	    1g)  layout=$(GRADE_RESULTS); spef=$(GRADE_OUT);; \
+	    *)   layout=$(RESULTS); spef=$(SIGNOFF_OUT);; \
+	esac; \
 	out=$(BUILD)/port_nets_$(PORT_STEPPING).txt; \
 	$(PYTHON) scripts/port_nets.py --def $$layout/6_final.def --spef $$spef/parasitics/SS.spef > $$out; status=$$?; \
 	grep -v "^NET " $$out | grep -v "^SPREAD .* input "; \
@@ -173,6 +231,7 @@ eco: flow-eco flow-eco-equiv
 # The first stepping's routed netlist proved equal to the RTL, after signoff.
 # The ECO target gives the second stepping's the same proof.
 routed-equiv: flow-base-equiv
+	$(GRADE_MAKE) flow-base-equiv
 
 # The second stepping's sign-off and the own checks on its layout. The
 # sign-off judges its limits through jhd_slice_eco.sdc; the signal-net
@@ -221,7 +280,9 @@ handoff:
 	$(MAKE) handoff-views STEPPING=base STEPPING_RESULTS=$(RESULTS) STEPPING_OUT=$(SIGNOFF_OUT) STEPPING_SDC= \
 	    COMMIT=$$commit && \
 	$(MAKE) handoff-views STEPPING=eco STEPPING_RESULTS=$(ECO_RESULTS) STEPPING_OUT=$(ECO_OUT) \
-	    STEPPING_SDC=constraints/jhd_slice_eco.sdc COMMIT=$$commit
+	    STEPPING_SDC=constraints/jhd_slice_eco.sdc COMMIT=$$commit && \
+	$(MAKE) handoff-views STEPPING=1g STEPPING_RESULTS=$(GRADE_RESULTS) STEPPING_OUT=$(GRADE_OUT) STEPPING_SDC= \
+	    JHD_GRADE=1g COMMIT=$$commit
 
 # Sessions run three at a time. Logs and the views' constraints stay in
 # handoff/work, out of the hand-off folder.
@@ -259,6 +320,8 @@ views-check:
 	$(PYTHON) scripts/views_check.py --stepping eco --views $(HANDOFF)/eco --def $(ECO_RESULTS)/6_final.def \
 	    --parasitics $(ECO_OUT)/parasitics --sdc constraints/jhd_slice_eco.sdc --work $(HANDOFF)/check/eco \
 	    --threads $(THREADS) || status=1; \
+	JHD_GRADE=1g $(PYTHON) scripts/views_check.py --stepping 1g --views $(HANDOFF)/1g --def $(GRADE_RESULTS)/6_final.def \
+	    --parasitics $(GRADE_OUT)/parasitics --work $(HANDOFF)/check/1g --threads $(THREADS) || status=1; \
 	exit $$status
 
 # Clock insertion delay and skew at the registers, port registers and
@@ -297,7 +360,13 @@ POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 power-classes:
 	$(PYTHON) scripts/power_classes.py --signoff $(POWER_SIGNOFF) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early
+ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early ci-1g
+
+# The grade's flow through global placement with its checks, and its early
+# sign-off, since it is a level of its own
+ci-1g:
+	$(GRADE_MAKE) flow-ci
+	signoff run signoff/jhd_slice_1g.toml --early $(GRADE_RESULTS)/$(CI_STAGE).def -j $(JOBS) --out $(BUILD)/signoff/early-1g
 
 -include tools/flow.mk
 

@@ -9,7 +9,29 @@ set jhd_mode flow
 if {[info exists ::env(JHD_MODE)]} {
     set jhd_mode $::env(JHD_MODE)
 }
-set jhd_period [dict get {func 1111 shift 10000 flow 1111} $jhd_mode]
+
+# JHD_GRADE picks the grade: unset or 900m for the 900 MHz steppings, 1g for
+# the 1 GHz grade, which has its own period, the test die's 10 ps hold
+# uncertainty and a 100 ps transition limit from its first layout. The
+# second 900 MHz stepping reads its own figures from jhd_slice_eco.sdc.
+set jhd_grade 900m
+if {[info exists ::env(JHD_GRADE)] && $::env(JHD_GRADE) ne ""} {
+    set jhd_grade $::env(JHD_GRADE)
+}
+set jhd_grades {
+    900m {period 1111 hold 5  transition 140}
+    1g   {period 1000 hold 10 transition 100}
+}
+if {![dict exists $jhd_grades $jhd_grade]} {
+    error "JHD_GRADE must be one of [dict keys $jhd_grades], not $jhd_grade"
+}
+set jhd_figures [dict get $jhd_grades $jhd_grade]
+set jhd_period [dict get $jhd_figures period]
+if {$jhd_mode eq "shift"} {
+    set jhd_period 10000
+} elseif {$jhd_mode ni {func flow}} {
+    error "JHD_MODE must be func, shift or flow, not $jhd_mode"
+}
 
 # ------------------------------------------------------------------------------
 # Clock clk
@@ -17,7 +39,7 @@ set jhd_period [dict get {func 1111 shift 10000 flow 1111} $jhd_mode]
 
 create_clock -name clk -period $jhd_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
-set_clock_uncertainty -hold  5  [get_clocks clk]
+set_clock_uncertainty -hold  [dict get $jhd_figures hold] [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -31,8 +53,8 @@ set jhd_memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_6
 set_timing_derate -early 0.90 -cell_delay $jhd_memories
 set_timing_derate -late  1.10 -cell_delay $jhd_memories
 
-set_max_transition 140 [current_design]
-set_max_transition 140 [all_outputs]
+set_max_transition [dict get $jhd_figures transition] [current_design]
+set_max_transition [dict get $jhd_figures transition] [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -97,8 +119,10 @@ set_input_delay {*}$jhd_outside -min 0   [get_ports rst_n]
 set_input_delay {*}$jhd_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$jhd_outside -min 0 [get_ports scan_en]
 
-# Scan data leaves a fifth of the period to the tester, which sets 2 ns in shift.
-set jhd_scan_budget [expr {0.2 * $jhd_period}]
+# Scan data leaves a fifth of the period to the tester, which sets 2 ns in
+# shift. At speed the spine's scan wires keep their delay, so the 1 GHz grade
+# keeps the 900 MHz slice's 222.2 ps, as it keeps the stream budgets.
+set jhd_scan_budget [expr {0.2 * ($jhd_mode eq "shift" ? $jhd_period : 1111)}]
 set_input_delay  {*}$jhd_outside -max $jhd_scan_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$jhd_outside -min 0                [get_ports {scan_in[*]}]
 set_output_delay {*}$jhd_outside -max $jhd_scan_budget [get_ports {scan_out[*]}]

@@ -95,3 +95,20 @@ export SLEW_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(JHD_FLOW_DIR)/global_route.tcl
 export JHD_PORT_NET_SPAN     = 8
 export JHD_PORT_BUFFER       = BUFx6f_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# The 1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The grade's transition limit is 100 ps from its first layout, so slew is
+# repaired 10% inside it, to 90 ps, as the late change does for the second
+# 900 MHz stepping.
+#
+# The grade fits the 900 MHz slice's spine slot, so it takes that slice's core
+# (specification, section 8: 406.944 x 162.540 um from the synthesized area
+# of the 900 MHz netlist at 50%) instead of sizing one from its own netlist,
+# whose area differs; make outline-check compares the layouts' die and pins.
+ifeq ($(JHD_GRADE),1g)
+export SLEW_MARGIN   = 10
+export JHD_CORE_SIZE = 406.944 162.540
+endif

@@ -33,7 +33,8 @@ MANIFEST = "MANIFEST.txt"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--stepping", required=True, choices=["base", "eco"])
+    parser.add_argument("--stepping", required=True, choices=["base", "eco", "1g"],
+                        help="base and eco: the 900 MHz steppings; 1g: the 1 GHz grade")
     parser.add_argument("--layout", required=True, help="layout results folder the copies came from")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
@@ -67,7 +68,7 @@ def main():
     name_width = max(len(name) for name, _ in expected)
     size_width = max(len(f"{os.path.getsize(os.path.join(args.folder, name)):,}") for name, _ in expected)
     lines = [
-        f"jhd_slice hand-off, stepping {args.stepping}",
+        f"jhd_slice hand-off, {'grade' if args.stepping == '1g' else 'stepping'} {args.stepping}",
         f"Written {now:%Y-%m-%d %H:%M} UTC by make handoff, run {args.run}, commit {args.commit}.",
         f"Layout: {layout_def}, dated {layout_time:%Y-%m-%d %H:%M} UTC.",
         "",
