@@ -477,7 +477,10 @@ The slice is signed off as one flat level with no hardened partition, so
 the timing of the level is the flat timing of the whole block.
 
 The macros' 218 ps clock-to-output and 50 ps setup are typical figures,
-derated by 10% in sign-off. After placement with ideal clocks the worst
+since the memories have a typical view only, so every figure on a memory
+path is an estimate. Their delays take twice the cells' late derate, 10%,
+and their setup, a check, takes none. A stage's time is derived with the
+launch and capture clocks and the capture setup in section 11.1. After placement with ideal clocks the worst
 stage A path (skim, clean byte buffer to the table macro's address) needed
 the setup repair stage, after which every class has at least 50 ps of
 slack (run record place-lanes3).
@@ -812,10 +815,11 @@ The routed netlist is proved equivalent to the RTL, and the second
 stepping has its own sign-off configuration, ``signoff/jhd_slice_eco.toml``,
 with the same limits, a frozen table that compares the layout with the
 start (ports, pins and their order, outline, logic, clock tree and the
-placement of every start cell), and a goal of at most 3,816 cells added or
-resized, 3% of release 1.0's 127,211 instances. The goal was not derived
-again for the smaller start of release 1.2, to which the late change added
-48 cells (run full-pass-8).
+placement of every start cell), and a goal of at most 3,398 cells added or
+resized, 3% of the 113,274 standard cells of the start layout that it runs
+on, counted as the sign-off counts them (taps, fill and memories aside).
+The goal is derived again whenever the first stepping is rebuilt; before
+release 1.3 it stood at 3,816, from release 1.0's 127,211.
 
 .. table:: Second stepping against the first (run full-pass-8)
 
@@ -837,3 +841,205 @@ The first stepping's clock tree is built under the 100 ps limit (section
 9), so the late change leaves it as it is and the sign-off holds every net
 of both steppings, clock nets included, to its stepping's limit.
 
+
+11. The 1 GHz grade
+===================
+
+The grade is the same slice built for a 1 GHz spine: the same RTL,
+function, pins, outline, floorplan, power grid, pin order and scan
+scripts, laid out on its own (flow variant ``1g`` in ``build/flow-1g``)
+and signed off as level ``jhd_slice_1g`` (``signoff/jhd_slice_1g.toml``).
+It is a new tape-out, so it takes the test die's figures from its first
+layout and has no late change. Its constraints are
+``constraints/jhd_slice.sdc`` with ``JHD_GRADE`` = ``1g``, which sets the
+period, the hold uncertainty and the transition limit below and nothing
+else; the grade has no exception that the 900 MHz constraints lack.
+
+.. table:: Grade against the 900 MHz steppings
+
+   ==============================  =============  =============  =============
+   Figure                          First          Second         1 GHz grade
+   ==============================  =============  =============  =============
+   period in ``func``              1.111 ns       1.111 ns       1.000 ns
+   period in ``shift``             10.0 ns        10.0 ns        10.0 ns
+   setup / hold uncertainty        33 / 5 ps      33 / 10 ps     33 / 10 ps
+   transition limit                140 ps         100 ps         100 ps
+   scan data budget, ``func``      222 ps         222 ps         222 ps
+   memory power for IR drop        2.0 / 1.2      2.0 / 1.2      2.23 / 1.34
+   (256x128 / others, mW)
+   ==============================  =============  =============  =============
+
+The port budgets are those of the 900 MHz slice in ns (500, 555, 445 and
+500 ps outside the slice), since the spine's wires and registers keep
+their delays, so the slice's own share of each port path is 111 ps
+shorter. For the same reason the scan data keep the 900 MHz slice's
+222 ps outside in function mode, a fifth of its period, and 2 ns in shift. The grade takes the 900 MHz slice's core (406.944 x 162.540 um,
+section 8) as given instead of sizing one from its own netlist, and its own
+check (``make outline-check``) holds its die, its pins and their order equal
+to the 900 MHz layout's, since the die area goal of the limits holds only a
+maximum.
+
+11.1 Recurrence budget at 1.000 ns
+----------------------------------
+
+A stage's time for logic and wire at SS is the period, less the setup
+uncertainty, the launching cell's clock-to-output and the capturing cell's
+setup, plus the capture clock's arrival less the launch clock's and the
+clock reconvergence pessimism that the timer gives back. The memories'
+clock-to-output is their typical 218 ps with the 10% late derate of the
+constraints, 239.8 ps; their 50 ps setup is a check and takes no derate.
+The table takes each stage's worst path from release 1.2's routed layout
+at SS with the sign-off's parasitics (``scripts/recurrence_report.tcl``,
+run record grade-1) and gives the slack that the same cells would
+leave at 1.000 ns, 111 ps less.
+
+.. table:: Recurrence stages at SS on release 1.2's cells (ps)
+
+   =========================  ======  ======  =====  ========  ==========  ======  ========  ========
+   Stage                      Launch  Clock   Setup  Capture   Logic and   CRPR    Slack at  Slack at
+                              clock   to Q           clock     wire                1.111 ns  1.000 ns
+   =========================  ======  ======  =====  ========  ==========  ======  ========  ========
+   skim A, byte buffer to     409.0   96.7    50.0   372.8     820.5       +13.8   +88.5     -22.5
+   table address
+   skim B, table data to      431.7   239.8   35.6   351.8     595.7       +13.8   +140.9    +29.9
+   its worst register
+   lanes A, bit pointer to    408.6   55.9    50.0   367.2     864.7       +15.7   +81.7     -29.3
+   table address
+   lanes B, table data to     422.5   239.8   28.5   370.7     682.4       +22.2   +97.7     -13.3
+   the position register
+   =========================  ======  ======  =====  ========  ==========  ======  ========  ========
+
+On these cells the lanes' pair is 42.6 ps short over its two cycles with
+both stages short, so lending time between the stages cannot close it.
+The skim's pair keeps 7.4 ps. Its stage A misses by 22.5 ps, and the
+worst path out of the skim table, into the subsegment count ``sub_left``,
+keeps 29.9 ps. Release 1.2's cells were chosen for 1.111 ns: its repair stops at
+a 15 ps margin, so these slacks show where the repair stopped, not what
+the cells can reach. The grade is therefore closed in this order, each
+step judged at placement and global route against this budget before it is
+routed:
+
+1. Cell choice. The grade is synthesized and repaired at 1.000 ns, with
+   SLVT cells allowed where the repair needs them, within 35% of the cells.
+2. For the skim, the table's clock arrival (section 11.2).
+3. For the lanes, RTL that shortens the pair itself, such as work
+   overlapped with the memory read. Moving logic from one stage to the
+   other keeps the pair's sum and is not done, and no recurrence gets a
+   third cycle. Such a change needs a path from a placed report at 1.000
+   ns as its reason, keeps the locked bench passing at 950 symbols or more
+   per 1000 cycles, and applies to all three configurations. It makes a new
+   release of the 900 MHz slice too: the first stepping is built again from
+   it, and the late change runs again by its unchanged method on that new
+   database and is proved equivalent to the new RTL.
+
+If 1.000 ns is missed after three different, well-founded attempts, the
+grade's failing items are listed as pending with the best period reached
+and what limits it.
+
+The first step closed the grade. On its own routed layout the four stages
+keep the slacks below at 1.000 ns (run record grade-1). The lanes' logic
+and wire shrank by 75 and 113 ps against release 1.2's cells, with 13.7%
+of the cells SLVT, so the skim table's clock arrival was left as it is and
+no RTL was changed.
+
+.. table:: Recurrence stages at SS on the grade's own cells at 1.000 ns (ps)
+
+   =========================  ======  ======  =====  ========  ==========  ======  ========
+   Stage                      Launch  Clock   Setup  Capture   Logic and   CRPR    Slack
+                              clock   to Q           clock     wire
+   =========================  ======  ======  =====  ========  ==========  ======  ========
+   skim A                     414.5   67.3    50.0   383.9     774.0       +22.2   +67.4
+   skim B                     446.1   239.8   19.1   353.9     561.6       +35.9   +90.2
+   lanes A                    410.1   72.3    50.0   393.4     789.8       +17.1   +55.3
+   lanes B                    441.3   239.8   31.9   351.7     569.6       +17.1   +53.3
+   =========================  ======  ======  =====  ========  ==========  ======  ========
+
+11.2 The skim table's clock arrival
+-----------------------------------
+
+Each memory is clocked by its own gate at its clock pin (section 5.1).
+Delaying the skim table's gate input by ``d`` gives stage A ``d`` more and
+every path out of the table ``d`` less. With the 5% derate the paths out
+of the table lose 1.05 ``d`` and stage A gains 0.95 ``d``, and ``d`` comes
+in steps of one buffer, 20 to 30 ps at SS. At SS 1.05 ``d`` may be at most
+the worst slack out of the table less the repair's 15 ps margin, 14.9 ps
+on release 1.2's cells, which is less than one buffer, so on those cells it
+cannot close stage A; on the
+grade's own cells it is set only if stage A misses and the table's outputs
+leave room. The delay comes from buffers put between the leaf net and the
+gate once the tree is built and before the repair, so that hold repair
+sees them. It also costs each input of the table the same ``d`` of hold,
+less at FF, where the memories already need 50 ps, and it moves the gate's
+enable check by ``d``.
+
+11.3 Port budgets at 1.000 ns
+-----------------------------
+
+The slice's share of a port path is the period less the outside budget and
+the 33 ps of setup uncertainty, counted from the mean register arrival.
+Release 1.2's clock-to-output figures at SS (integration notes, section
+3.1), less its mean register arrival of 395.5 ps, give the room below.
+
+.. table:: Port budgets of the grade in function mode (ps)
+
+   ====================================  =========  ========  =====  =============  =====
+   Ports                                 Direction  Outside   Share  Release 1.2    Room
+                                                                     at SS
+   ====================================  =========  ========  =====  =============  =====
+   ``s_axis_*`` data, ``m_axis_tready``,  input      500       467    see below      --
+   ``rst_n``
+   ``s_axis_tready``, ``s_axis_room``    output     555       412    234.1          177.9
+   ``m_axis_*``                          output     445       522    386.0          136.0
+   ``scan_in``                           input      222       745    --             --
+   ``scan_out``                          output     222       745    186.0          559.0
+   ====================================  =========  ========  =====  =============  =====
+
+Every stream input reaches a port register through buffers only, except
+``m_axis_tready``, which reaches the egress registers' load enables through
+a few gates. In release 1.2 that path kept only +5.8 ps at 1.111 ns,
+because the hold repair after global routing had padded it with hold
+buffers on an estimate that put the egress registers' clock 83 ps after the
+reference register at FF. That estimate is mended at its cause (section
+11.4). On the rebuilt 900 MHz layout the path keeps +104.0 ps at 1.111 ns,
+so it uses 474.0 ps of its 578 ps share, 7.0 ps more than the grade's 467
+ps; on the grade's own cells it keeps +69.4 ps at 1.000 ns (run record
+grade-1). Every minimum delay stays 0 ps from the mean arrival.
+
+11.4 Hold repair margins at 10 ps
+---------------------------------
+
+The grade repairs hold in the layout flow to ``HOLD_SLACK_MARGIN`` over its
+own 10 ps uncertainty, with no late change behind it. Before this release
+the global route estimate read no extraction rules and priced the clock
+trunks by the layer table over the clock layers M4 to M7, so register
+clock pins came 38.2 ps later than extraction at FF on average, with
+16.1 ps of deviation and up to 65.8 ps (run record grt-estimate-1). The
+flow now gives the estimate the platform's extraction rules, which the
+sign-off also extracts with, and then comes within -5.6 ps on average with
+3.0 ps of deviation. The margin must cover the fall of hold slack from that
+estimate to extraction at FF on the endpoints that the repair leaves near
+its margin: scan hops (mostly within one clock leaf, section 9.1), memory
+inputs, which need 50 ps of hold at every corner, and the port registers,
+whose minimum delays of 0 ps count from the mean arrival. On the rebuilt
+900 MHz layout the 798 endpoints under 20 ps in that estimate fell by
++0.3 ps on average and 4.2 ps at worst to extraction at FF (run record
+grt-estimate-1), so the 10 ps margin covers the fall twice over and is kept
+for every configuration.
+
+11.5 Clock tree under 100 ps
+----------------------------
+
+The 900 MHz tree is already built under the second stepping's 100 ps limit
+(section 9): an 80 ps sink slew at SS, no two tree cells more than 90 um
+apart, and every memory gate an ICGx5 at its pin (68.4 ps at SS on the skim
+table's gate in release 1.2). The grade builds its tree with the same
+settings. Its signal nets are repaired 10% inside the 100 ps limit, to
+90 ps, as the late change does for the second stepping.
+
+11.6 Shift mode
+---------------
+
+Shift mode keeps its 10 ns period, with the grade's 10 ps of hold
+uncertainty. The layout flow times the functional clock with ``scan_en``
+free, so that shift paths, the scan hops among them, get hold repair at the
+grade's margin too.

@@ -38,7 +38,7 @@ Verdicts
    FOUR_STATE PASS
    ECO ports: 0 output nets buffered
    ECO cells: 48 added, 0 start cells resized, 0 moved, 0 removed
-   eqcheck exit 0
+   (the equivalence proof: exit status 0)
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS jhd_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SCAN_SHIFT PASS
@@ -79,7 +79,7 @@ commands of ``make views-check`` read them back:
    VIEWS_CHECK PASS eco: 0 failed
 
 ``make routed-equiv`` proved the first stepping's routed netlist equal to
-the RTL (``eqcheck exit 0``), and the late change's own equivalence job
+the RTL (exit status 0), and the late change's own equivalence job
 the second's.
 
 The per-group clock-to-output and input hold figures of the views are in

@@ -174,7 +174,7 @@ the second stepping and ``make late-change-check``:
    ECO before, sign-off parasitics: fast worst setup 339.9 ps, hold -3.5 ps
    ECO cells: 46 added, 0 start cells resized, 0 moved, 0 removed
    ECO after, extracted: fast worst setup 336.3 ps, hold 5.2 ps
-   eqcheck exit 0
+   (the equivalence proof: exit status 0)
    PASS  electrical   13 of 13 items passed, 626 s
    PASS  slack        36 of 36 items passed, 629 s
    figures: period_ns=1.111 setup_slack_ns=0.052629 hold_slack_ns=0.004541
@@ -193,7 +193,7 @@ Run on this layout besides the above: CI's checks of the placed design
 (``make flow-ci``, exit status 0, 898 cells inside macro halos before
 detailed placement, not judged there), the equivalence proofs of its
 placed and routed netlists (``make flow-equiv`` and ``make routed-equiv``,
-eqcheck exit 0), ``make port-nets`` on the first stepping (PASS, 273
+exit status 0), ``make port-nets`` on the first stepping (PASS, 273
 output nets) and ``scripts/check_cells.py`` on both steppings (PASS).
 
 Not run: the rest of the sign-off and of the own checks of ``make
