@@ -31,6 +31,8 @@ help:
 	@echo "late-change-counts  slew and hold counts for the late change, after signoff"
 	@echo "clock-tree-report  clock insertion delay and skew by sink group, after signoff"
 	@echo "hold-margin-report hold slack at FF by endpoint class and port group, after signoff"
+	@echo "                 (the grade: HOLD_RESULTS=build/flow-1g/results/asap7/jhd_slice/1g"
+	@echo "                 HOLD_OUT=build/signoff/jhd_slice_1g JHD_GRADE=1g)"
 	@echo "port-nets        output port nets against their bound, after signoff (PORT_STEPPING=eco after eco)"
 	@echo "power-classes    workload power by cell class and memory clock pin, after signoff"
 	@echo "eco              the late change on the signed-off routed slice, after signoff"
@@ -129,9 +131,10 @@ signoff:
 	$(MAKE) signoff-grade-checks || status=1; \
 	exit $$status
 
-# One configuration's layout, synthesis to GDS and DEF
+# One configuration's layout, synthesis to GDS and DEF. The stages run one
+# after another (-j1), also where make signoff runs two layouts side by side.
 layout:
-	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final flow-def
+	$(MAKE) -j1 flow-place flow-cts flow-grt flow-route flow-final flow-def
 
 signoff-900m:
 	status=0; \
@@ -342,10 +345,14 @@ clock-tree-report:
 
 # Hold slack at FF by endpoint class and at the port groups, extracted against
 # the placement estimate, in both modes
+HOLD_RESULTS ?= $(RESULTS)
+HOLD_OUT     ?= $(SIGNOFF_OUT)
+HOLD_LOG     ?= hold_margin
+
 hold-margin-report:
 	@for mode in func shift; do \
-	    log=$(BUILD)/hold_margin_$$mode.log; \
-	    JHD_DEF=$(RESULTS)/6_final.def JHD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef JHD_MODE=$$mode \
+	    log=$(BUILD)/$(HOLD_LOG)_$$mode.log; \
+	    JHD_DEF=$(HOLD_RESULTS)/6_final.def JHD_SPEF=$(HOLD_OUT)/parasitics/FF.spef JHD_MODE=$$mode \
 	        JHD_SDC=constraints/jhd_slice.sdc openroad -exit -no_init -threads $(THREADS) scripts/hold_margin_report.tcl \
 	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
 	    grep -q "^HOLD DONE" $$log || { echo "hold margin report in $$mode: no end line"; exit 1; }; \
