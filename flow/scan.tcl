@@ -198,7 +198,12 @@ proc scan_serpentine {flops band inward} {
 proc scan_drive_output {port source} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set driver [scan_driver $net]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    # Only a buffer that drives the port alone is the port's own. Repair may
+    # have left the port on a buffer that also drives the old last flop's
+    # functional loads, and rewiring that buffer's input moved those loads
+    # onto the new last flop (the 1 GHz grade's first recording run).
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 1} {
         set input [[$driver getInst] findITerm A]
         set old [$input getNet]
         $input disconnect
