@@ -361,11 +361,14 @@ hold-margin-report:
 
 # Workload power of the sign-off by cell class, with the memories' clock pins,
 # fixed figures and enable duties apart. POWER_SIGNOFF names another sign-off
-# folder.
+# folder, and POWER_LIMITS the limits that give its fixed figures (the
+# grade's: signoff/jhd_slice_1g.limits.toml).
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_LIMITS  ?= signoff/jhd_slice.limits.toml
 
 power-classes:
-	$(PYTHON) scripts/power_classes.py --signoff $(POWER_SIGNOFF) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
+	$(PYTHON) scripts/power_classes.py --signoff $(POWER_SIGNOFF) --limits $(POWER_LIMITS) \
+	    --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 ci: model-test four-state internal-checks signoff-function flow-ci flow-equiv signoff-early ci-1g
 
