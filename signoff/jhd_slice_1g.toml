@@ -31,6 +31,14 @@ sdc  = ["constraints/jhd_slice.sdc"]
 vars = { JHD_MODE = "shift", JHD_GRADE = "1g" }
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload's activity at the grade's own period
+[power]
+workload = "+test=workload +period_ns=1.000"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
