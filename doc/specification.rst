@@ -713,7 +713,10 @@ the inner half of its sector and back through the outer half, in bands of
 10 um of distance, and the flops of each leaf are swept towards the next
 leaf, so both ends of a chain lie near its pins. The chains differ in
 length by at most one flop, the reset synchronizer's first stage never
-ends a chain, and each scan output keeps its pin buffer.
+ends a chain, and each scan output keeps its pin buffer. Where repair has
+left a scan output on a buffer that also drives other loads, the output
+moves to the new last flop's net instead, and the buffer keeps its loads
+(run record full-pass-9).
 
 The hops of both stitches on the same tree are compared below.
 

@@ -10,7 +10,8 @@ Each run that decided something has a record in this folder, named by its
 date and run name. ``signoff.csv`` is generated: ``signoff run
 signoff/jhd_slice.toml --record`` writes the main figures of a whole
 sign-off run there, and later runs must stay within 2% of them. It was
-last written by run full-pass-8, at commit 8bbcc29. The table
+last written by run full-pass-9 (commits 89cf16d and, for the 1 GHz
+grade, 7f919d1). The table
 below gives the stage each run reached and its main figures. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) unless a record says otherwise;
 a dash means the stage did not produce the figure.
@@ -82,6 +83,9 @@ a dash means the stage did not produce the figure.
    release-1.2      dbca2bf  GDS, release bars, PASS  +5.8      0         +8.0   --        0    19,062
    release-1.2      dbca2bf  ECO, release bars, PASS  +9.6      0         +7.6   --        0    19,066
    release-1.2      dbca2bf  hand-off views, PASS     --        --        --     --        --   --
+   grt-estimate-1   eece920  GDS, slack, electrical   +28.4     0         +10.3  53        0    18,809
+   grade-1          656e399  GDS, slack, electrical   +45.6     0         +9.2   177       0    19,783
+   full-pass-9      89cf16d  GDS, SIGNOFF PASS x3     +28.4     0         +7.6   53        0    18,809
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
