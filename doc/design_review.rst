@@ -129,38 +129,38 @@ Findings G1 to G10 are listed in the table below.
 
 .. table:: Review findings on the 1 GHz grade
 
-   ===  ===========================================  ========  ======================================  =====================================
-   No.  Failing case                                 Severity  Fix                                     Covered by
-   ===  ===========================================  ========  ======================================  =====================================
-   G1   An RTL change for the lanes, applied to all  serious   section 11.1 states that such a change  not needed: the grade closed by cell
-        three configurations, rebuilds the first              is a new release of the 900 MHz slice,  choice (run grade-1), so no RTL
-        stepping, so the late change no longer                whose late change runs again on the     changed
-        starts from the signed-off database                   new first stepping
-   G2   ``m_axis_tready`` used 572.2 ps of 578 at    serious   room given for the grade's own layout   run grade-1 (+69.4 ps at 1.000 ns);
-        1.111 ns, 105.2 ps over the grade's share             and for the mended 900 MHz layout,      sign-off ``slack`` of the grade
-        of 467, and the plan showed no room                   section 11.3
-   G3   A memory clocked every cycle draws more      serious   none in the plan: the figures are the   sign-off ``ir``: 0.40% of the 2%
-        than the IR-drop figure at its clock pin              requirements' own, and the drop is a    limit in release 1.2; a check with
-        alone (skim table 2.69 mW at 1 GHz against            fifth of the limit                      the larger figures was not run
-        1.34)
-   G4   Section 7 derated the memories' setup and    minor     one rule in section 7 (delay derated,   sign-off ``slack`` reports (library
-        section 11.1 did not; memory figures not              setup not) and the figures marked as    setup 50.0 ps on memory paths)
-        marked as estimates                                   estimates
-   G5   Section 7's budget left out the capture      minor     section 7 points to the stage formula   none needed
-        setup and the clock arrivals                          of section 11.1
-   G6   The skim clock shift's bound left out the    minor     bound restated with 1.05 d and buffer   not used in this release
-        derate and came in buffer steps that                  steps, section 11.2
-        exceed it
-   G7   The two stitches of section 9.1 give         minor     not reconciled                          scan shift check through every chain
-        28,905 and 28,907 hops on the same tree,                                                      of the routed netlists (all flops)
-        two flops apart
-   G8   The reset synchronizer's first stage may     minor     none in this release                    none: listed as open
-        drive a scan hop as well as the second
-        stage, a load on the metastable node
-   G9   The late change's 8 ps margin rests on the   minor     none in this release                    sign-off ``slack`` of the second
-        worst-slack gap of 2.6 ps, a lower bound                                                      stepping (+7.6 ps at FF in release
-        on the fall, not an upper one                                                                 1.2)
-   G10  The scan data budget scaled with the period  minor     the grade keeps 222 ps in function      sign-off port check of the grade
-        (222 to 200 ps) while the stream budgets              mode, in the constraints and its
-        kept their ns                                         configuration
-   ===  ===========================================  ========  ======================================  =====================================
+   ====  ===========================================  ========  ======================================  =====================================
+   No.   Failing case                                 Severity  Fix                                     Covered by
+   ====  ===========================================  ========  ======================================  =====================================
+   G1    An RTL change for the lanes, applied to all  serious   section 11.1 states that such a change  not needed: the grade closed by cell
+         three configurations, rebuilds the first               is a new release of the 900 MHz slice,  choice (run grade-1), so no RTL
+         stepping, so the late change no longer                 whose late change runs again on the     changed
+         starts from the signed-off database                    new first stepping
+   G2    m_axis_tready used 572.2 ps of 578 at 1.111  serious   room given for the grade's own layout   run grade-1 (+69.4 ps at 1.000 ns);
+         ns, 105.2 ps over the grade's share of 467,            and for the mended 900 MHz layout,      sign-off slack of the grade (run
+         and the plan showed no room                            section 11.3                            full-pass-9)
+   G3    A memory clocked every cycle draws more      serious   none in the plan: the figures are the   sign-off ir: 0.41% of the 2% limit
+         than the IR-drop figure at its clock pin               requirements' own, and the drop is a    (run full-pass-9); a check with the
+         alone (skim table 2.69 mW at 1 GHz against             fifth of the limit                      larger figures was not run
+         1.34)
+   G4    Section 7 derated the memories' setup and    minor     one rule in section 7 (delay derated,   sign-off slack reports (library setup
+         section 11.1 did not; memory figures not               setup not) and the figures marked as    50.0 ps on memory paths)
+         marked as estimates                                    estimates
+   G5    Section 7's budget left out the capture      minor     section 7 points to the stage formula   none needed
+         setup and the clock arrivals                           of section 11.1
+   G6    The skim clock shift's bound left out the    minor     bound restated with 1.05 d and buffer   not used in this release
+         derate and came in buffer steps that exceed            steps, section 11.2
+         it
+   G7    The two stitches of section 9.1 give 28,905  minor     not reconciled                          scan shift check of every chain of
+         and 28,907 hops on the same tree, two flops                                                    the routed netlists (all flops on a
+         apart                                                                                          chain)
+   G8    The reset synchronizer's first stage may     minor     none in this release                    none: listed as open
+         drive a scan hop as well as the second
+         stage, a load on the metastable node
+   G9    The late change's 8 ps margin rests on the   minor     none in this release                    sign-off slack of the second stepping
+         worst-slack gap of 2.6 ps, a lower bound on                                                    (+7.6 ps at FF, run full-pass-9)
+         the fall, not an upper one
+   G10   The scan data budget scaled with the period  minor     the grade keeps 222 ps in function      sign-off port check of the grade (run
+         (222 to 200 ps) while the stream budgets               mode, in the constraints and its        full-pass-9)
+         kept their ns                                          configuration
+   ====  ===========================================  ========  ======================================  =====================================

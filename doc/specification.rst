@@ -985,17 +985,17 @@ Release 1.2's clock-to-output figures at SS (integration notes, section
 
 .. table:: Port budgets of the grade in function mode (ps)
 
-   ====================================  =========  ========  =====  =============  =====
-   Ports                                 Direction  Outside   Share  Release 1.2    Room
-                                                                     at SS
-   ====================================  =========  ========  =====  =============  =====
-   ``s_axis_*`` data, ``m_axis_tready``,  input      500       467    see below      --
+   ========================================  =========  ========  =====  =============  =====
+   Ports                                     Direction  Outside   Share  Release 1.2    Room
+                                                                         at SS
+   ========================================  =========  ========  =====  =============  =====
+   ``s_axis_*`` data, ``m_axis_tready``,     input      500       467    see below      --
    ``rst_n``
-   ``s_axis_tready``, ``s_axis_room``    output     555       412    234.1          177.9
-   ``m_axis_*``                          output     445       522    386.0          136.0
-   ``scan_in``                           input      222       745    --             --
-   ``scan_out``                          output     222       745    186.0          559.0
-   ====================================  =========  ========  =====  =============  =====
+   ``s_axis_tready``, ``s_axis_room``        output     555       412    234.1          177.9
+   ``m_axis_*``                              output     445       522    386.0          136.0
+   ``scan_in``                               input      222       745    --             --
+   ``scan_out``                              output     222       745    186.0          559.0
+   ========================================  =========  ========  =====  =============  =====
 
 Every stream input reaches a port register through buffers only, except
 ``m_axis_tready``, which reaches the egress registers' load enables through

@@ -35,26 +35,26 @@ writes the figures instead of comparing them.
 
 .. table:: 900 MHz figures against release 1.2 (run release-1.2 against this run)
 
-   ==================================  =============  =============  =============  =============
-   Figure                              First, 1.2     First, 1.3     Second, 1.2    Second, 1.3
-   ==================================  =============  =============  =============  =============
-   setup slack, SS                     +5.8 ps        +28.4 ps       +9.6 ps        +28.4 ps
-   hold slack, FF                      +8.0 ps        +10.3 ps       +7.6 ps        +7.6 ps
-   shift setup slack, SS               +7,698.5 ps    +7,699.0 ps    +7,697.3 ps    +7,699.0 ps
-   worst signal transition, SS         118.4 ps       109.2 ps       91.6 ps        91.3 ps
-   worst clock net, SS                 87.6 ps        81.8 ps        the same       the same
-   clock-pin slew, TT                  30.3 ps        30.2 ps        30.3 ps        30.2 ps
-   port register skew, SS / TT / FF    13.4/12.7/12.8 12.4/11.9/11.5 the same       the same
-   placed standard cells               115,865        113,274        115,913        113,327
-   hold buffers, share of cell area    2.47%          1.32%          2.47%          1.32%
-   SLVT share of cells                 8.58%          9.62%          8.58%          9.62%
-   cells added by the late change      --             --             48             53
-   late change goal                    --             --             3,816          3,398
-   power at TT, workload               57.11 mW       57.09 mW       57.11 mW       57.09 mW
-   static IR drop, VDD / VSS           0.40 / 0.34%   0.40 / 0.35%   the same       the same
-   DRC markers of the stock deck       65,893         64,338         --             64,342
-   throughput, workload                966            966            966            966
-   ==================================  =============  =============  =============  =============
+   ==================================  ==============  ==============  ==============  ==============
+   Figure                              First, 1.2      First, 1.3      Second, 1.2     Second, 1.3
+   ==================================  ==============  ==============  ==============  ==============
+   setup slack, SS                     +5.8 ps         +28.4 ps        +9.6 ps         +28.4 ps
+   hold slack, FF                      +8.0 ps         +10.3 ps        +7.6 ps         +7.6 ps
+   shift setup slack, SS               +7,698.5 ps     +7,699.0 ps     +7,697.3 ps     +7,699.0 ps
+   worst signal transition, SS         118.4 ps        109.2 ps        91.6 ps         91.3 ps
+   worst clock net, SS                 87.6 ps         81.8 ps         the same        the same
+   clock-pin slew, TT                  30.3 ps         30.2 ps         30.3 ps         30.2 ps
+   port register skew, SS / TT / FF    13.4/12.7/12.8  12.4/11.9/11.5  the same        the same
+   placed standard cells               115,865         113,274         115,913         113,327
+   hold buffers, share of cell area    2.47%           1.32%           2.47%           1.32%
+   SLVT share of cells                 8.58%           9.62%           8.58%           9.62%
+   cells added by the late change      --              --              48              53
+   late change goal                    --              --              3,816           3,398
+   power at TT, workload               57.11 mW        57.09 mW        57.11 mW        57.09 mW
+   static IR drop, VDD / VSS           0.40 / 0.34%    0.40 / 0.35%    the same        the same
+   DRC markers of the stock deck       65,893          64,338          --              64,342
+   throughput, workload                966             966             966             966
+   ==================================  ==============  ==============  ==============  ==============
 
 Two figures are worse by more than 2%. The SLVT share rose from 8.58% to
 9.62% of cells: the hold repair after global routing now adds 900 buffers
