@@ -13,8 +13,9 @@ The slice ``jhd_slice`` takes packets of tables, image layouts and
 entropy-coded data on a 128-bit AXI4-Stream ingress and returns 8x8 blocks
 of 16-bit quantized coefficients on a 256-bit AXI4-Stream egress. Two
 images are open at once, one on each ring (0 and 1). All ports are
-synchronous to ``clk``. Every input is captured by a flip-flop and every
-output, except ``scan_out``, comes straight from one.
+synchronous to ``clk``. Every stream and reset input except
+``m_axis_tready`` is captured by a flip-flop, and every output except
+``scan_out`` comes straight from one.
 
 2. Ports
 ========
@@ -179,15 +180,16 @@ Bit ``r`` of ``s_axis_room`` is high while ring ``r`` has an open image
 and at least 65 words of free space that no started packet has claimed,
 or has no open image at all. A DATA header claims ``ceil(count / 16)``
 words. The bit is low from the header of an image's final DATA packet until
-that image is released, and rises within 64 cycles after the image's last
-block has left the egress. A header or beat accepted on edge ``t`` is counted
-in ``s_axis_room`` from the output that follows edge ``t + 2``. A source
-therefore decides on a new ring ``r`` packet only from ``s_axis_room``
-sampled on edge ``t + 3`` or later, where ``t`` is the edge that took the
-previous ring ``r`` header. Packets
-for the other ring may go meanwhile. A source that keeps this rule never
-sees a DATA packet wait for ring space, and its TABLE, LAYOUT and CONFIG
-packets never wait (section 3.2).
+that image is released. It rises within 64 cycles, plus one for each
+restart marker in the image's last checkpoint interval, after the later of
+its last block leaving the egress and its final DATA packet being taken.
+A header or beat accepted on edge ``t`` is counted in ``s_axis_room`` from
+the output that follows edge ``t + 2``. A source therefore decides on a new
+ring ``r`` packet only from ``s_axis_room`` sampled on edge ``t + 3`` or
+later, where ``t`` is the edge that took the previous ring ``r`` header.
+Packets for the other ring may go meanwhile. A source that keeps this rule
+never sees a DATA packet wait for ring space, and its TABLE, LAYOUT and
+CONFIG packets never wait (section 3.2).
 
 4. Egress blocks
 ================
@@ -236,10 +238,11 @@ The decode errors are:
 
 An AC symbol of size 0 ends the block unless its run is 15 (ZRL), as in
 the decoding procedure of ITU-T T.81 (Annex F.2.2.2). A ZRL stands for 16
-zero coefficients, and one that would pass coefficient 63 is a run past
-63. An error in a marker, or a marker met where data is expected, is
-charged to the block whose symbol needs the bits at or after it. Where the
-marker ends a restart interval, that is the first block of the next MCU.
+zero coefficients. A ZRL that reaches coefficient 63 ends the block, and
+one that would pass it is a run past 63. An error in a marker, or a marker
+met where data is expected, is charged to the block whose symbol needs the
+bits at or after it. Where the marker ends a restart interval, that is the
+first block of the next MCU.
 
 The block in which an error is found, and every later block of the image,
 leave as zeros with ``m_axis_tuser[3]`` high. Blocks before it are exact.
