@@ -90,8 +90,9 @@ two rings' packets interleave freely at packet boundaries. TABLE, LAYOUT
 and CONFIG packets for ring ``r`` are taken only while ring ``r`` has no
 open image. An image is open from its LAYOUT until it is released
 (section 6). Such a packet that arrives while its ring's image is open
-waits. Its header and at most five further beats are taken into the input
-buffer, and the port then stalls both rings until that image is released. The source must avoid that by
+waits. Its header and at most five further beats, of it or of the packets
+after it, are taken into the input buffer, and the port then stalls both
+rings until that image is released. The source must avoid that by
 following ``s_axis_room`` (section 3.7).
 
 3.3 TABLE
@@ -118,7 +119,7 @@ length (the JPEG rule that no code is all ones is also enforced), or the
 packet is malformed. A bad table marks the ring's next image in error from
 its first block (section 5), and its symbol writes never leave the 32
 words of the table that its class and identifier select. A bad class or
-identifier writes nothing.
+identifier, or a TABLE too short to hold them, writes nothing.
 
 3.4 LAYOUT
 ----------
@@ -166,8 +167,10 @@ error. A malformed CONFIG is ignored. A malformed DATA packet ends the
 image's data at the start of that packet, and the image's later DATA
 packets are discarded up to its final one. The image then decodes up to
 that point and is in error from there (section 5) unless its last MCU ends
-before it. A DATA packet with more than 1024 bytes, or a non-final one that
-is not a multiple of 16, is malformed.
+before it. A malformed DATA packet with ``final`` set still ends the
+image. A DATA packet with more than 1024 bytes, or a non-final one that is
+not a multiple of 16, is malformed. A TABLE, LAYOUT or CONFIG whose count
+differs from the one its section requires is malformed.
 
 3.7 Ready and room
 ------------------
@@ -189,7 +192,9 @@ ring ``r`` packet only from ``s_axis_room`` sampled on edge ``t + 3`` or
 later, where ``t`` is the edge that took the previous ring ``r`` header.
 Packets for the other ring may go meanwhile. A source that keeps this rule
 never sees a DATA packet wait for ring space, and its TABLE, LAYOUT and
-CONFIG packets never wait (section 3.2).
+CONFIG packets never wait (section 3.2). A DATA packet started without
+room can stall both rings indefinitely, so the source must keep this rule
+for every packet.
 
 4. Egress blocks
 ================
@@ -286,9 +291,9 @@ registered tree of two stages. The clock must run during reset. With
 ``s_axis_room`` and ``m_axis_tvalid`` are low from the output after edge
 ``E+3``, and all control state is reset on edge ``E+4``. With ``rst_n``
 first sampled high on edge ``E``, the units leave reset on edge ``E+4``,
-``s_axis_tready`` is high from the output after edge ``E+4``, and an
-ingress beat held valid through the release is accepted on edge ``E+5``. ``s_axis_room`` reads 0
-during reset and 3 after it.
+``s_axis_tready`` is high and ``s_axis_room`` reads 3 from the output after
+edge ``E+4``, and an ingress beat held valid through the release is
+accepted on edge ``E+5``.
 
 A reset ends every open image. Blocks and packets in flight are lost, the
 tables are undefined until loaded again, and the checkpoint interval
