@@ -225,7 +225,8 @@ block, except that ``m_axis_tlast`` is high only on the fourth beat of the
 image's last block. An image emits exactly ``MCUs * blocks`` blocks, MCU by
 MCU, and within an MCU in the LAYOUT's block order. Blocks of one image
 leave in that order. Blocks of the two rings' images interleave in any
-order, block by block; the four beats of one block are never split.
+order, block by block. No other block's beats come between the four beats
+of one block, but ``m_axis_tvalid`` may be low between them.
 
 5. Decode errors
 ================
@@ -258,9 +259,10 @@ Entropy data is read with the JPEG rules. A 0xFF byte followed by 0x00 is
 a data byte 0xFF. A 0xFF byte followed by 0xFF is a fill byte and is
 skipped. A 0xFF byte followed by 0xD0 to 0xD7 is restart marker RST0 to
 RST7. Any other byte after 0xFF is a marker that is not allowed in the
-data. At the end of each restart interval, except after the image's last
-MCU, the bits up to the next byte boundary are padding, and the next
-marker must be RSTn with ``n`` the interval's number modulo 8, counting
+data. A 0xFF that ends the data is not a data byte. At the end of each
+restart interval, except after the image's last MCU, the bits up to the
+next byte boundary are padding, and the next bytes, after any fill bytes,
+must be marker RSTn with ``n`` the interval's number modulo 8, counting
 from 0. Padding bits are not checked. Bytes after the image's last MCU are
 discarded, and the image is released once its final DATA packet has come.
 
@@ -275,7 +277,8 @@ ring of 16 KB.
 
 The slice decodes one symbol a cycle in total while both rings hold an
 image and blocks average at least five symbols. A block needs four egress
-cycles, so an image of fewer symbols a block is limited by the egress.
+cycles, so an image of fewer symbols a block is limited by the egress, to
+no less than 0.9 egress beats a cycle.
 
 Bank accesses are arbitrated round-robin among the ingress writer, the
 skim and the lanes. Two images on different rings never share a bank row,
