@@ -251,7 +251,7 @@ subsegment. The entry is the index macro's 64-bit word.
    61:18     DC predictors of components 0 to 3, 11 bits each
    62        error tail: this and every later subsegment of the image
              is emitted as error blocks
-   63        reserved, 0
+   63        bit 14 of that byte position (``pos[14]``)
    ========  ======================================================
 
 .. table:: Checkpoint port
@@ -267,10 +267,12 @@ subsegment. The entry is the index macro's 64-bit word.
 
 With ``ckpt_ready`` low the skim context stalls (review item R12). After
 an error tail entry the skim writes no more entries for the image. The
-dispatcher rebuilds the 20-bit position from the previous entry, since
-two successive entries are less than 16 KB apart, and counts MCUs to give
-each lane its MCU count, its distance to the next restart marker and the
-marker's number.
+dispatcher rebuilds the 20-bit position from the ring's
+``ring_wr_word``. The entry's start word is held from the skim to a lane,
+so the ring is never written more than 16 KB past it, and the 15 stored
+bits give the position whatever the length of the subsegment. The
+dispatcher also counts MCUs to give each lane its MCU count, its distance
+to the next restart marker and the marker's number.
 
 4.6 Dispatch to a lane and to the reorder
 -----------------------------------------

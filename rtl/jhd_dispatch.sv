@@ -16,8 +16,8 @@ module jhd_dispatch #(
   input  logic [15:0]          lay_restart,
   input  logic [7:0]           lay_interval,
   input  logic                 lay_error,
-  input  logic [19:0]          lay_start_pos,
   input  logic [1:0]           img_close,
+  input  logic [31:0]          ring_wr_word,
 
   // Checkpoint port
   input  logic                 ckpt_valid,
@@ -56,12 +56,16 @@ module jhd_dispatch #(
   // Position rebuild
   // ===========================================================================
 
-  // Successive checkpoints of a ring lie less than 16 KB apart, so the 14
-  // stored bits and the previous position give the full 20-bit position.
-  function automatic logic [19:0] rebuild_pos(input logic [19:0] previous,
-                                              input logic [13:0] low);
-    logic [5:0] high;
-    high = previous[19:14] + {5'd0, low < previous[13:0]};
+  // A checkpoint's start word is held until a lane has read it, so the ring
+  // is written at most 16 KB past the checkpoint. The 15 stored bits and
+  // the written words give the full 20-bit position, whatever the length
+  // of the subsegments.
+  function automatic logic [19:0] rebuild_pos(input logic [15:0] written,
+                                              input logic [14:0] low);
+    logic [19:0] reference;
+    logic [4:0]  high;
+    reference = {written, 4'd0};
+    high      = reference[19:15] - {4'd0, low > reference[14:0]};
     return {high, low};
   endfunction
 
@@ -100,7 +104,6 @@ module jhd_dispatch #(
 
   logic [8:0]  write_pointer [2];
   logic [8:0]  read_pointer  [2];
-  logic [19:0] written_pos   [2];
   logic [1:0]  index_full;
   logic        ckpt_take;
   logic        ckpt_error;
@@ -121,7 +124,8 @@ module jhd_dispatch #(
   assign ckpt_ready = !index_full[ckpt_ring];
   assign ckpt_take  = ckpt_valid && ckpt_ready;
   assign ckpt_error = ckpt_entry[62];
-  assign ckpt_pos   = rebuild_pos(written_pos[ckpt_ring], ckpt_entry[13:0]);
+  assign ckpt_pos   = rebuild_pos(ring_wr_word[16*ckpt_ring +: 16],
+                                  {ckpt_entry[63], ckpt_entry[13:0]});
 
   // Entry register in front of the index macros
   always_ff @(posedge clk) begin
@@ -154,16 +158,6 @@ module jhd_dispatch #(
         write_pointer[r] <= '0;
       end else if (ckpt_take && ckpt_ring == 1'(r)) begin
         write_pointer[r] <= write_pointer[r] + 9'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (lay_valid && lay_ring == 1'(r)) begin
-        written_pos[r] <= lay_start_pos;
-      end else if (ckpt_take && ckpt_ring == 1'(r) && !ckpt_error) begin
-        written_pos[r] <= ckpt_pos;
       end
     end
   end
@@ -253,7 +247,6 @@ module jhd_dispatch #(
   logic [15:0] entry_mcus         [2];
   logic [1:0]  entry_last;
   logic [19:0] entry_pos          [2];
-  logic [19:0] dispatched_pos     [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -264,7 +257,8 @@ module jhd_dispatch #(
                        schedule_remaining[r] <= {8'd0, image_interval[r]};
       entry_mcus[r]  = entry_last[r] ? schedule_remaining[r]
                                      : {8'd0, image_interval[r]};
-      entry_pos[r]   = rebuild_pos(dispatched_pos[r], head_entry[r][13:0]);
+      entry_pos[r]   = rebuild_pos(ring_wr_word[16*r +: 16],
+                                   {head_entry[r][63], head_entry[r][13:0]});
     end
   end
 
@@ -297,16 +291,6 @@ module jhd_dispatch #(
         end else begin
           schedule_left[r] <= left_after;
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (lay_valid && lay_ring == 1'(r)) begin
-        dispatched_pos[r] <= lay_start_pos;
-      end else if (head_take[r] && !entry_error[r]) begin
-        dispatched_pos[r] <= entry_pos[r];
       end
     end
   end
@@ -521,5 +505,9 @@ module jhd_dispatch #(
       disp_hold_word[16*r +: 16] = hold_word[r];
     end
   end
+
+  // A new checkpoint is held by its word alone
+  logic unused;
+  assign unused = ^ckpt_pos[3:0];
 
 endmodule

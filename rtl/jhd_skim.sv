@@ -396,7 +396,8 @@ module jhd_skim (
       if (take_tail[r]) begin
         entry_data[r] <= {2'b01, 62'd0};
       end else if (take_checkpoint[r]) begin
-        entry_data[r] <= {2'b00, predictor[r][3], predictor[r][2], predictor[r][1],
+        entry_data[r] <= {pointer_position[r][14], 1'b0,
+                          predictor[r][3], predictor[r][2], predictor[r][1],
                           predictor[r][0], 1'b0, bit_pointer[r][2:0],
                           pointer_position[r][13:0]};
       end
