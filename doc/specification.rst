@@ -213,7 +213,9 @@ current ``rel_word`` as the new ``rel_word``. With no holder on a ring,
    ==============================  =====  ===================================
    ``skim_hold_valid[r]``          1      skim context r holds ring r
    ``skim_hold_word[r]``           16     start word of its current
-                                          subsegment
+                                          subsegment until the index takes
+                                          its entry, then at most the word
+                                          that holds its next bit
    ``disp_hold_valid[r]``          1      an undispatched checkpoint of ring r
    ``disp_hold_word[r]``           16     its start word
    ``lane_hold_valid[n][s]``       1      lane n, s = 0 current, 1 waiting
@@ -222,9 +224,13 @@ current ``rel_word`` as the new ``rel_word``. With no holder on a ring,
    ==============================  =====  ===================================
 
 A subsegment's start word is held without a gap as it passes from the
-skim (before its checkpoint is written) to the index (undispatched), to
-a lane's waiting slot and to the lane's current work. Each unit keeps its
-holder until the edge on which the next holder reports the word.
+skim (until the index takes its checkpoint entry) to the index
+(undispatched), to a lane's waiting slot and to the lane's current work.
+Each unit keeps its holder until the edge on which the next holder reports
+the word. The skim's holder then follows its own read position, which
+frees the ring behind it however long the subsegment is. It stops at the
+word that holds the skim's next bit once the next checkpoint is due,
+because that checkpoint starts there.
 
 An image is closed when ``ring_end_valid`` and ``ring_discard`` are both
 high on its ring (the skim is done with it), ``disp_done[r]`` says that

@@ -142,6 +142,7 @@ module jhd_skim (
   logic [1:0] restart_due;
   logic [1:0] checkpoint_due;
   logic [1:0] tail_needed;
+  logic [1:0] hold_follow;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -214,7 +215,6 @@ module jhd_skim (
       .next_word        (spare_word)
     );
 
-    // The skim's holder is its subsegment start, never later than its reads
     logic unused_source;
     assign unused_source = ^{stream_word, spare_valid, spare_word};
   end
@@ -541,7 +541,9 @@ module jhd_skim (
         marker[r]       <= marker[r] + 3'd1;
       end
       if (take_checkpoint[r] && !reset) begin
-        sub_left[r]  <= layout_interval[r];
+        sub_left[r] <= layout_interval[r];
+      end
+      if (take_checkpoint[r] || hold_follow[r]) begin
         hold_word[r] <= pointer_position[r][19:4];
       end
     end
@@ -581,12 +583,38 @@ module jhd_skim (
   // Holders and discard
   // ===========================================================================
 
+  // The holder is the subsegment's start word until the index has taken its
+  // checkpoint entry. It then follows the word of the next bit, and stops
+  // once the next checkpoint is due, since that checkpoint starts there.
+  // It moves in stage B, whose pointer was issued with a ready window, so
+  // the enable comes from registers and adds no load to the window check.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      hold_follow[r] = ab_valid && ab_context == 1'(r) && state[r] == RUN &&
+                       !checkpoint_next[r] && !entry_valid[r];
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       skim_hold_valid[r] = state[r] == OPEN || state[r] == RUN || state[r] == MARKER ||
                            (entry_valid[r] && !entry_data[r][62]);
       skim_hold_word[16*r +: 16] = hold_word[r];
       ring_discard[r] = state[r] == TAIL || state[r] == DONE;
+    end
+  end
+
+  // Holder check
+  // A holder past the word of the next bit could let the writer overwrite
+  // the start of the next subsegment before its checkpoint is written.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int r = 0; r < 2; r++) begin
+        if (state[r] == RUN && window_ready[r]) begin
+          assert (16'(pointer_position[r][19:4] - hold_word[r]) < 16'h8000)
+            else $error("skim holder past the word of its next bit on ring %0d", r);
+        end
+      end
     end
   end
 
