@@ -211,7 +211,9 @@ current ``rel_word`` as the new ``rel_word``. With no holder on a ring,
    ==============================  =====  ===================================
    Signal                          Width  Meaning
    ==============================  =====  ===================================
-   ``skim_hold_valid[r]``          1      skim context r holds ring r
+   ``skim_hold_valid[r]``          1      skim context r decodes ring r or
+                                          has a checkpoint entry of it
+                                          waiting for the index
    ``skim_hold_word[r]``           16     start word of its current
                                           subsegment until the index takes
                                           its entry, then at most the word
@@ -230,7 +232,9 @@ Each unit keeps its holder until the edge on which the next holder reports
 the word. The skim's holder then follows its own read position, which
 frees the ring behind it however long the subsegment is. It stops at the
 word that holds the skim's next bit once the next checkpoint is due,
-because that checkpoint starts there.
+because that checkpoint starts there. The bank array counts every valid
+holder, also while ``ring_discard`` is high, since a checkpoint entry can
+still wait for the index then.
 
 An image is closed when ``ring_end_valid`` and ``ring_discard`` are both
 high on its ring (the skim is done with it), ``disp_done[r]`` says that

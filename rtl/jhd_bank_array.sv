@@ -518,7 +518,7 @@ module jhd_bank_array #(
       for (int r = 0; r < 2; r++) begin
         logic held;
         held = (start_valid[r] && start_word[r] == release_word[r])
-               || (skim_valid_q[r] && !discard_q[r] && skim_word_q[r] == release_word[r])
+               || (skim_valid_q[r] && skim_word_q[r] == release_word[r])
                || (disp_valid_q[r] && disp_word_q[r] == release_word[r]);
         for (int h = 0; h < HOLDS; h++) begin
           held = held || (lane_valid_q[h] && lane_ring_q[h] == 1'(r)
