@@ -100,8 +100,9 @@ module jhd_ingress (
 
   logic [1:0]  room_open;
   logic [1:0]  room_final;
-  logic [15:0] claim_end [2];
-  logic [15:0] rel_q     [2];
+  logic [2:0]  layouts_waiting [2];
+  logic [15:0] claim_end       [2];
+  logic [15:0] rel_q           [2];
 
   logic        capture_hdr;
   logic [1:0]  capture_kind;
@@ -612,19 +613,27 @@ module jhd_ingress (
 
   // Claims enter on the edge after capture and the flags on the edge after
   // that, which gives the two-edge update latency at the port.
+  // A LAYOUT counts from its capture until it fires, so a ring whose next
+  // LAYOUT waits behind the open image stays open through that image's
+  // close. At most four wait: three in the beat queue and one about to fire.
   always_ff @(posedge clk) begin
     if (reset) begin
       room_open  <= '0;
       room_final <= '0;
       for (int r = 0; r < 2; r++) begin
-        claim_end[r] <= 16'd0;
+        layouts_waiting[r] <= 3'd0;
+        claim_end[r]       <= 16'd0;
       end
     end else begin
       for (int r = 0; r < 2; r++) begin
+        logic        layout_taken;
+        logic        layout_acts;
         logic [15:0] added;
         logic [15:0] removed;
-        added   = 16'd0;
-        removed = 16'd0;
+        layout_taken = capture_hdr && capture_kind == KIND_LAYOUT && capture_ring == 1'(r);
+        layout_acts  = layout_fire && layout_ring == 1'(r);
+        added        = 16'd0;
+        removed      = 16'd0;
         if (capture_claim && capture_ring == 1'(r)) begin
           added = {9'd0, capture_words};
         end
@@ -637,10 +646,15 @@ module jhd_ingress (
         end
         claim_end[r] <= claim_end[r] + added - removed;
 
-        if ((capture_hdr && capture_kind == KIND_LAYOUT && capture_ring == 1'(r))
-            || (layout_fire && layout_ring == 1'(r))) begin
+        if (layout_taken && !layout_acts) begin
+          layouts_waiting[r] <= layouts_waiting[r] + 3'd1;
+        end else if (layout_acts && !layout_taken) begin
+          layouts_waiting[r] <= layouts_waiting[r] - 3'd1;
+        end
+
+        if (layout_taken || layout_acts) begin
           room_open[r] <= 1'b1;
-        end else if (img_close[r]) begin
+        end else if (img_close[r] && layouts_waiting[r] == 3'd0) begin
           room_open[r] <= 1'b0;
         end
 
