@@ -150,10 +150,10 @@ position reached when the final packet arrives.
 
 The broadcast has no ready. Every table macro port gives the symbol write
 priority over its own read in that cycle, and a decode context whose
-read is displaced repeats it. A bad LAYOUT is sent with ``lay_error`` high and
-``lay_blocks`` and ``lay_mcus`` as the interface document gives them for
-the count of error blocks (1 block where the field is 0 or over 10, 1 MCU
-where it is 0).
+read is displaced repeats it. A bad LAYOUT is sent with ``lay_error`` high,
+``lay_comp`` 0, and ``lay_blocks`` and ``lay_mcus`` as the interface
+document gives them for the count of error blocks (1 block where the field
+is 0 or over 10, 1 MCU where it is 0).
 ``tbl_code`` and symbol writes for a ring happen only while that ring
 has no open image, so they never change a table in use.
 

@@ -689,6 +689,7 @@ module jhd_ingress (
 
   logic        action_ring;
   logic        action_bad;
+  logic        layout_bad;
   logic [7:0]  config_value;
   logic [7:0]  layout_blocks;
   logic [15:0] layout_mcus;
@@ -715,7 +716,9 @@ module jhd_ingress (
 
   assign layout_ring = action_ring;
 
-  // Fields are cleared at the header, so a short LAYOUT reads zeros
+  // Fields are cleared at the header, so a short LAYOUT reads zeros. The
+  // components of a bad LAYOUT are cleared as it fires, since its error
+  // blocks carry component 0.
   always_ff @(posedge clk) begin
     if (header_take && header_kind == KIND_LAYOUT) begin
       layout_blocks <= 8'd0;
@@ -723,6 +726,8 @@ module jhd_ingress (
       lay_comp      <= 20'd0;
       lay_tables    <= 8'd0;
       lay_restart   <= 16'd0;
+    end else if (layout_fire && layout_bad) begin
+      lay_comp <= 20'd0;
     end else if (payload_beat && packet_kind == KIND_LAYOUT) begin
       if (packet_beat == 7'd0) begin
         layout_blocks     <= head_data[7:0];
@@ -762,6 +767,7 @@ module jhd_ingress (
   // Layout broadcast
   logic layout_blocks_ok;
   assign layout_blocks_ok = layout_blocks != 8'd0 && layout_blocks <= 8'd10;
+  assign layout_bad       = action_bad || !layout_blocks_ok || layout_mcus == 16'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -777,8 +783,7 @@ module jhd_ingress (
       lay_blocks    <= layout_blocks_ok ? layout_blocks[3:0] : 4'd1;
       lay_mcus      <= (layout_mcus == 16'd0) ? 16'd1 : layout_mcus;
       lay_interval  <= interval[action_ring];
-      lay_error     <= action_bad || !layout_blocks_ok || layout_mcus == 16'd0
-                       || table_error[action_ring];
+      lay_error     <= layout_bad || table_error[action_ring];
       lay_start_pos <= {write_ptr[action_ring], 4'd0};
     end
   end
