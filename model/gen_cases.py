@@ -135,16 +135,15 @@ class RingStream:
         self.expects.append(Expect(image, error, image.blocks_total(), image.components, note))
 
     def error_image(self, layout, mcus, data=b"", blocks=None, note="", **layout_options):
-        """An image that must leave as error blocks only."""
+        """An image of a bad LAYOUT, all error blocks of component 0."""
         payload = layout_payload(layout, mcus, 0, blocks)
         if "count" in layout_options:
             payload = payload[:layout_options.pop("count")]
         self.layout(payload, **layout_options)
         self.data(data)
-        per_mcu = len(layout.components) if blocks is None else 1
+        per_mcu = payload[0] if 1 <= payload[0] <= 10 else 1
         total = max(mcus, 1) * per_mcu
-        components = [layout.components[number % per_mcu] if blocks is None else 0 for number in range(total)]
-        self.expects.append(Expect(None, 0, total, components, note))
+        self.expects.append(Expect(None, 0, total, [0] * total, note))
 
 
 # -----------------------------------------------------------------------------

@@ -276,6 +276,10 @@ class Layout:
         self.mcus = mcus
         self.restart = payload[17] | (payload[18] << 8) if len(payload) > 18 else 0
 
+        # Error blocks of a bad LAYOUT carry component 0
+        if self.error:
+            self.components = [0] * blocks
+
 
 class ImageResult:
     def __init__(self, ring, layout):

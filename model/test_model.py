@@ -112,6 +112,22 @@ class Tables(unittest.TestCase):
         self.assertIsNone(model.code_space_fault(counts))
 
 
+class Layouts(unittest.TestCase):
+    PLACES = encode.Layout("places", [1, 2, 3, 1, 2, 3, 1, 2, 3, 1], {})
+
+    def layout(self, mcus, blocks, **options):
+        payload = gen_cases.layout_payload(self.PLACES, mcus, 0, blocks)
+        packet = model.split_packets(gen_cases.packet_beats(model.KIND_LAYOUT, 0, payload, **options))[0]
+        return model.Layout(packet.payload, packet.malformed or packet.count != model.LAYOUT_BYTES)
+
+    def test_bad_layout_component(self):
+        for mcus, blocks, options in ((0, 3, {}), (5, 0, {}), (4, 11, {}), (4, 3, {"last_keep": 0x00FF})):
+            layout = self.layout(mcus, blocks, **options)
+            self.assertTrue(layout.error)
+            self.assertEqual(layout.components, [0] * layout.blocks, (mcus, blocks, options))
+        self.assertEqual(self.layout(4, 3).components, [1, 2, 3])
+
+
 class RoundTrip(unittest.TestCase):
     def case(self, seed=7):
         rng = random.Random(seed)
