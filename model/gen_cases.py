@@ -833,6 +833,56 @@ def case_workload(summary):
     write_case("workload", streams, summary)
 
 
+# Every AC symbol of run 0 is rare in these tables, so a block that codes
+# all 63 AC coefficients takes about 180 bytes.
+def wide_tables(layout, blocks):
+    tables = shared_tables([(layout, blocks)])
+    frequencies = {symbol: 1 if symbol >> 4 == 0 and symbol & 0xF else 8 for symbol in AC_SYMBOLS}
+    for key in tables:
+        if key[0] == encode.AC:
+            tables[key] = encode.table_from_frequencies(frequencies)
+    return tables
+
+
+def full_blocks(rng, layout, mcus, sizes):
+    """Blocks that code all 63 AC coefficients."""
+    blocks = []
+    for _ in range(mcus * len(layout.components)):
+        diff = max(-2047, min(2047, int(round(rng.gauss(0.0, 100.0)))))
+        blocks.append(encode.Block(diff, [signed_value(rng, rng.randint(*sizes)) for _ in range(63)]))
+    return blocks
+
+
+def subsegment_bytes(image, interval):
+    """Bytes of each subsegment, from the byte holding its first bit."""
+    per_subsegment = interval * len(image.layout.components)
+    starts = [0] + [image.block_last_byte[number - 1]
+                    for number in range(per_subsegment, image.blocks_total(), per_subsegment)]
+    ends = starts[1:] + [len(image.data)]
+    return [end - start for start, end in zip(starts, ends)]
+
+
+def long_image(stream, rng, layout, mcus, interval):
+    """An image whose every whole subsegment is larger than a ring."""
+    blocks = full_blocks(rng, layout, mcus, (7, 10))
+    image = encode.encode_image(layout, blocks, tables=wide_tables(layout, blocks))
+    sizes = subsegment_bytes(image, interval)
+    whole = sizes[:max(1, mcus // interval)]
+    if min(whole) <= 16 * 1024 + 256:
+        raise CrossCheckError("a subsegment of %d bytes is not larger than a ring" % min(whole))
+    stream.image(image, interval=interval,
+                 note="%s, %d MCUs, checkpoint %d, every AC coefficient coded" % (layout.name, mcus, interval))
+    print("  ring %d: %6d bytes, subsegments of %s bytes" % (stream.ring, len(image.data), sizes))
+
+
+def case_long_subsegment(summary):
+    rng = random.Random(1313)
+    streams = [RingStream(0), RingStream(1)]
+    long_image(streams[0], rng, encode.GRAY, 200, 255)
+    long_image(streams[1], rng, encode.FOUR, 20, 255)
+    write_case("long_subsegment", streams, summary)
+
+
 # -----------------------------------------------------------------------------
 # README
 # -----------------------------------------------------------------------------
@@ -890,67 +940,71 @@ it serves.
 
 .. table:: Coverage
 
-   ==============  ============================================================  ========
-   Case            Contents                                                      Findings
-   ==============  ============================================================  ========
-   ``small``       one short image a ring (4:2:0 of 2 MCUs, grayscale of 5),     R2, R8
-                   for the reset runs and quick checks
-   ``layouts``     4:2:0, 4:4:4, grayscale and a 10-block MCU of four            none
-                   components on both rings, checkpoint intervals 1 to 4 by
-                   CONFIG (also CONFIG 0 and a malformed CONFIG), restart
-                   intervals 1, 2, 3 (checkpoint 2), 4 and 5 (checkpoint 3)
-                   and 7, marker numbers past 7, fill bytes before markers,
-                   zero padding bits, a marker after the last MCU, DATA sizes
-                   of 16 to 1024 bytes, an empty final DATA, reserved header
-                   bits set; last, two images a ring that send every code of
-                   all four tables of the ring (DC codes of 1 to 12 and of 5
-                   to 16 bits, AC tables of one code at each length 1 to 16
-                   and of 120 to 158 codes of 2 to 16 bits)
-   ``errors``      one image per decode error with good images around them:      R4
-                   bad code, AC run and ZRL past 63, DC size 12, AC sizes 11
-                   to 15 (in blocks of several subsegments on each ring),
-                   missing RST, RST5 for RST2 inside a subsegment (restart 3,
-                   checkpoint 2), RST3 and DHT markers in the data, data 25
-                   bytes short, malformed DATA (100-byte non-final, 1040
-                   bytes, tlast early), 20 KB and 18 KB of surplus data after
-                   the last MCU, and three images a ring whose data end lies
-                   within 16 bits of the last symbol (legal); also AC
-                   symbols of size 0 other than EOB and ZRL (legal, each
-                   ends its block); ring 1 first takes 20 images with 16.5
-                   KB of surplus each, which carry its position past 256 KB,
-                   so that all its later images, one with codes of up to 16
-                   bits, decode there
-   ``bad_tables``  DC of 13 codes, AC of 163 and of 300, over-filled code        R5
-                   space, all-ones code, code space first over-filled at
-                   each length (1 to 16 for AC, 1 to 10 for DC, which holds
-                   no more codes), all-ones codes of 11 (DC) and 16 (AC)
-                   bits, class 2, identifier 3, TABLE with
-                   tlast early or late, tkeep or count wrong, LAYOUT with
-                   count, tkeep or tlast wrong, 0 or 11 blocks, 0 MCUs; each
-                   ring takes them while the other decodes a large 4:2:0
-                   image, and good images reuse tables that a bad packet must
-                   not touch
-   ``dc_walk``     grayscale DC differences of +1000 then +500 and other wraps   R7
-                   of 11 bits at checkpoint boundaries, sent at checkpoint
-                   intervals 2 and 4 on each ring, with equal outputs
-   ``bits``        a low-detail grayscale and a high-detail 4:4:4 image, each    R1
-                   larger than a ring
-   ``stall``       first a 4:2:0 image of 12 high-detail MCUs on ring 0, at      R3, R12
-                   the reset checkpoint interval, so subsegments of 12 blocks,
-                   which the stall run sends alone; then 700 and 650 grayscale
-                   MCUs of a DC and an EOB symbol at checkpoint interval 1,
-                   restart 4 on ring 1, so that the index fills when the egress
-                   is held
-   ``index_full``  400 grayscale MCUs of a DC and an EOB symbol, then 280        R12
-                   high-detail ones, on each ring at checkpoint interval 1,
-                   each image larger than a ring; the stall run sends both
-                   rings at once after its own case, so that both indexes and
-                   both rings fill while the egress is held
-   ``workload``    four images larger than a ring, split evenly between the      R1, R3,
-                   rings by symbol count: low-detail grayscale and 4:4:4 on      R9
-                   ring 0, two 4:2:0 (one with restart 8) on ring 1, at least
-                   five symbols a block on average
-   ==============  ============================================================  ========
+   ===================  ============================================================  ========
+   Case                 Contents                                                      Findings
+   ===================  ============================================================  ========
+   ``small``            one short image a ring (4:2:0 of 2 MCUs, grayscale of 5),     R2, R8
+                        for the reset runs and quick checks
+   ``layouts``          4:2:0, 4:4:4, grayscale and a 10-block MCU of four            none
+                        components on both rings, checkpoint intervals 1 to 4 by
+                        CONFIG (also CONFIG 0 and a malformed CONFIG), restart
+                        intervals 1, 2, 3 (checkpoint 2), 4 and 5 (checkpoint 3)
+                        and 7, marker numbers past 7, fill bytes before markers,
+                        zero padding bits, a marker after the last MCU, DATA sizes
+                        of 16 to 1024 bytes, an empty final DATA, reserved header
+                        bits set; last, two images a ring that send every code of
+                        all four tables of the ring (DC codes of 1 to 12 and of 5
+                        to 16 bits, AC tables of one code at each length 1 to 16
+                        and of 120 to 158 codes of 2 to 16 bits)
+   ``errors``           one image per decode error with good images around them:      R4
+                        bad code, AC run and ZRL past 63, DC size 12, AC sizes 11
+                        to 15 (in blocks of several subsegments on each ring),
+                        missing RST, RST5 for RST2 inside a subsegment (restart 3,
+                        checkpoint 2), RST3 and DHT markers in the data, data 25
+                        bytes short, malformed DATA (100-byte non-final, 1040
+                        bytes, tlast early), 20 KB and 18 KB of surplus data after
+                        the last MCU, and three images a ring whose data end lies
+                        within 16 bits of the last symbol (legal); also AC
+                        symbols of size 0 other than EOB and ZRL (legal, each
+                        ends its block); ring 1 first takes 20 images with 16.5
+                        KB of surplus each, which carry its position past 256 KB,
+                        so that all its later images, one with codes of up to 16
+                        bits, decode there
+   ``bad_tables``       DC of 13 codes, AC of 163 and of 300, over-filled code        R5
+                        space, all-ones code, code space first over-filled at
+                        each length (1 to 16 for AC, 1 to 10 for DC, which holds
+                        no more codes), all-ones codes of 11 (DC) and 16 (AC)
+                        bits, class 2, identifier 3, TABLE with
+                        tlast early or late, tkeep or count wrong, LAYOUT with
+                        count, tkeep or tlast wrong, 0 or 11 blocks, 0 MCUs; each
+                        ring takes them while the other decodes a large 4:2:0
+                        image, and good images reuse tables that a bad packet must
+                        not touch
+   ``dc_walk``          grayscale DC differences of +1000 then +500 and other wraps   R7
+                        of 11 bits at checkpoint boundaries, sent at checkpoint
+                        intervals 2 and 4 on each ring, with equal outputs
+   ``bits``             a low-detail grayscale and a high-detail 4:4:4 image, each    R1
+                        larger than a ring
+   ``stall``            first a 4:2:0 image of 12 high-detail MCUs on ring 0, at      R3, R12
+                        the reset checkpoint interval, so subsegments of 12 blocks,
+                        which the stall run sends alone; then 700 and 650 grayscale
+                        MCUs of a DC and an EOB symbol at checkpoint interval 1,
+                        restart 4 on ring 1, so that the index fills when the egress
+                        is held
+   ``index_full``       400 grayscale MCUs of a DC and an EOB symbol, then 280        R12
+                        high-detail ones, on each ring at checkpoint interval 1,
+                        each image larger than a ring; the stall run sends both
+                        rings at once after its own case, so that both indexes and
+                        both rings fill while the egress is held
+   ``workload``         four images larger than a ring, split evenly between the      R1, R3,
+                        rings by symbol count: low-detail grayscale and 4:4:4 on      R9
+                        ring 0, two 4:2:0 (one with restart 8) on ring 1, at least
+                        five symbols a block on average
+   ``long_subsegment``  one image a ring whose only subsegment is about 35 KB,        none
+                        twice a ring: 200 grayscale MCUs on ring 0 and 20 MCUs of
+                        10 blocks on ring 1 at checkpoint interval 255, every
+                        block coding all 63 AC coefficients
+   ===================  ============================================================  ========
 
 The cases for the surplus data and for the wrong marker inside a
 subsegment are both in ``errors``. Only surplus that arrives while the
@@ -961,6 +1015,10 @@ positions, run outside the testbench, placed the later ring-1 images of
 ``errors`` between 317 and 340 KB in both of its bench runs, so between
 2^18 and 2^19 bytes.
 
+In ``long_subsegment`` every AC symbol of run 0 is rare in the tables, so
+its code is about 10 bits long, and a block that codes all 63 AC
+coefficients takes about 180 bytes.
+
 3. Sizes
 ========
 
@@ -970,13 +1028,13 @@ ring's symbol count, four cycles a block and the ingress beats.
 
 .. table:: Case sizes
 
-   ==============  ========  ========  ========  ========  =========  ======  ==========
-   Case            Ring 0    Ring 1    Out 0     Out 1     Symbols    Images  Cycles
-   ==============  ========  ========  ========  ========  =========  ======  ==========
+   ===================  ========  ========  ========  ========  =========  ======  ==========
+   Case                 Ring 0    Ring 1    Out 0     Out 1     Symbols    Images  Cycles
+   ===================  ========  ========  ========  ========  =========  ======  ==========
 """
 
 README_TAIL = """\
-   ==============  ========  ========  ========  ========  =========  ======  ==========
+   ===================  ========  ========  ========  ========  =========  ======  ==========
 
 4. Mutant survivors
 ===================
@@ -1037,7 +1095,7 @@ older words.
 def write_readme(summary):
     rows = ""
     for name, meta, _, cycles in summary:
-        rows += "   %-14s  %8d  %8d  %8d  %8d  %9d  %6d  %10d\n" % (
+        rows += "   %-19s  %8d  %8d  %8d  %8d  %9d  %6d  %10d\n" % (
             "``%s``" % name, meta[0], meta[1], meta[2], meta[3], meta[4], meta[5], cycles)
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(README_HEAD + rows + README_TAIL)
@@ -1057,6 +1115,7 @@ CASE_FUNCTIONS = [
     ("stall", case_stall),
     ("index_full", case_index_full),
     ("workload", case_workload),
+    ("long_subsegment", case_long_subsegment),
 ]
 
 
