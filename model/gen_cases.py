@@ -883,6 +883,30 @@ def case_long_subsegment(summary):
     write_case("long_subsegment", streams, summary)
 
 
+ROOM_LEAD_MCUS = 13
+ROOM_WAITING_MCUS = 100
+
+
+def case_room_layout(summary):
+    rng = random.Random(1414)
+    streams = [RingStream(0), RingStream(1)]
+    for stream in streams:
+        # The second image reuses the first one's tables, so its LAYOUT
+        # comes straight after the first image's final DATA.
+        lead_blocks = encode.synthetic_blocks(rng, encode.YUV420, ROOM_LEAD_MCUS, "medium")
+        waiting_blocks = encode.synthetic_blocks(rng, encode.GRAY, ROOM_WAITING_MCUS, "low")
+        tables = shared_tables([(encode.YUV420, lead_blocks), (encode.GRAY, waiting_blocks)])
+        lead = encode.encode_image(encode.YUV420, lead_blocks, tables=tables)
+        waiting = encode.encode_image(encode.GRAY, waiting_blocks, tables=tables)
+        if len(waiting.data) > model.DATA_MAX_BYTES:
+            raise CrossCheckError("room_layout: image of %d bytes needs more than one DATA" % len(waiting.data))
+        stream.image(lead, note="4:2:0, held open by the egress")
+        stream.image(waiting, send_tables=False, note="grayscale, LAYOUT taken while the first image is open")
+        stream.image(make_image(rng, encode.YUV444, 4, "medium"), note="4:4:4, own tables")
+        print("  ring %d: DATA of %d and %d bytes" % (stream.ring, len(lead.data), len(waiting.data)))
+    write_case("room_layout", streams, summary)
+
+
 # -----------------------------------------------------------------------------
 # README
 # -----------------------------------------------------------------------------
@@ -1004,6 +1028,11 @@ it serves.
                         twice a ring: 200 grayscale MCUs on ring 0 and 20 MCUs of
                         10 blocks on ring 1 at checkpoint interval 255, every
                         block coding all 63 AC coefficients
+   ``room_layout``      on each ring a 4:2:0 image of 13 MCUs, then a grayscale       none
+                        image of 100 low-detail MCUs in one final DATA packet,
+                        which reuses the tables so that its LAYOUT follows the
+                        first image's final DATA, then a 4:4:4 image with its own
+                        tables
    ===================  ============================================================  ========
 
 The cases for the surplus data and for the wrong marker inside a
@@ -1116,6 +1145,7 @@ CASE_FUNCTIONS = [
     ("index_full", case_index_full),
     ("workload", case_workload),
     ("long_subsegment", case_long_subsegment),
+    ("room_layout", case_room_layout),
 ]
 
 
