@@ -907,6 +907,89 @@ def case_room_layout(summary):
     write_case("room_layout", streams, summary)
 
 
+# A two-block MCU of two components on their own tables
+TWO = encode.Layout("2 blocks", [0, 1], {0: (0, 0), 1: (1, 1)})
+
+START_SLOTS = 48
+
+
+def start_error_plan(rng):
+    """Images with an error on the first block of a subsegment, and short
+    images at checkpoint interval 1 between them."""
+    plan = []
+    for _ in range(START_SLOTS):
+        if rng.random() < 0.35:
+            mcus = rng.randint(6, 20)
+            plan.append(("busy", encode.GRAY, 1, None, encode.synthetic_blocks(rng, encode.GRAY, mcus, "low")))
+            continue
+        layout = rng.choice((encode.GRAY, TWO, encode.YUV444))
+        interval = rng.randint(1, 3)
+        subsegment = rng.randint(0, 3)
+        kind = rng.choice(("code", "marker", "restart") if subsegment else ("code", "marker"))
+        mcus = interval * (subsegment + rng.randint(1, 2))
+        plan.append((kind, layout, interval, subsegment, encode.synthetic_blocks(rng, layout, mcus, "medium")))
+    return plan
+
+
+def start_error_image(rng, plan_entry, tables):
+    """Encoded image and the block of its error, or None where the marker
+    cannot be placed."""
+    kind, layout, interval, subsegment, blocks = plan_entry
+    target = None if subsegment is None else subsegment * interval * len(layout.components)
+    if kind == "busy":
+        return encode.encode_image(layout, blocks, tables=tables), None
+    if kind == "code":
+        overrides = {target: [(encode.RAW, None, 0xFFFF, 16)]}
+        return encode.encode_image(layout, blocks, overrides=overrides, tables=tables), target
+    if kind == "restart":
+        # Restart interval equal to the checkpoint interval, wrong marker
+        # before the subsegment
+        number = (subsegment - 1) % 8
+        markers = {subsegment - 1: bytes([0xFF, 0xD0 + (number + rng.randint(1, 7)) % 8])}
+        return encode.encode_image(layout, blocks, restart=interval, markers=markers, tables=tables), target
+
+    # End of image marker where the block's next byte is expected
+    image = encode.encode_image(layout, blocks, tables=tables)
+    cut = 0 if target == 0 else safe_cut(image.data, image.block_last_byte[target - 1] + 1)
+    if encode.block_error_at_byte(image, cut) != target:
+        return None, None
+    image.data = image.data[:cut] + b"\xff\xd9" + image.data[cut:]
+    return image, target
+
+
+def case_error_starts(summary):
+    rng = random.Random(1515)
+    streams = [RingStream(0), RingStream(1)]
+
+    # Ring 1 two one-block MCUs in 46 bytes, ring 0 one block whose data
+    # starts with an end of image marker, both at checkpoint interval 2.
+    # Ring 0 also loads tables 1, so its DATA comes after ring 1's.
+    pair = find_image(rng, encode.GRAY, "high", lambda image: len(image.data) == 46, mcu_range=(2, 2))
+    single = find_image(rng, encode.GRAY, "medium", lambda image: len(image.data) == 7, mcu_range=(1, 1))
+    single.data = b"\xff\xd9" + single.data
+    other = make_image(rng, encode.YUV444, 2, "medium")
+    single.tables = dict(single.tables)
+    single.tables.update({key: value for key, value in other.tables.items() if key[1] == 1})
+    streams[1].image(pair, interval=2, note="two one-block MCUs, 46 bytes")
+    streams[0].image(single, interval=2, error_block=0, note="end of image marker at the start of the data")
+
+    for stream in streams:
+        plan = start_error_plan(rng)
+        tables = shared_tables([(entry[1], entry[4]) for entry in plan])
+        stream.tables(tables)
+        interval = 2
+        for entry in plan:
+            image, target = start_error_image(rng, entry, tables)
+            if image is None:
+                continue
+            kind, layout, image_interval = entry[0], entry[1], entry[2]
+            stream.image(image, interval=None if image_interval == interval else image_interval,
+                         send_tables=False, error_block=target,
+                         note="%s, checkpoint %d, %s error in block %s" % (layout.name, image_interval, kind, target))
+            interval = image_interval
+    write_case("error_starts", streams, summary)
+
+
 # -----------------------------------------------------------------------------
 # README
 # -----------------------------------------------------------------------------
@@ -1033,6 +1116,16 @@ it serves.
                         which reuses the tables so that its LAYOUT follows the
                         first image's final DATA, then a 4:4:4 image with its own
                         tables
+   ``error_starts``     first, ring 1 two one-block MCUs in one DATA of 46 bytes      none
+                        and ring 0 one block whose data starts with an EOI marker
+                        (0xFF 0xD9) in one DATA of 9 bytes, both at checkpoint
+                        interval 2; then 48 images a ring on shared tables, about
+                        a third short grayscale images at interval 1 and the rest
+                        with one error on the first block of subsegment 0 to 3
+                        (MCUs of 1 to 3 blocks, intervals 1 to 3): a code that
+                        matches no entry, an EOI marker where data is expected,
+                        or a wrong restart marker with the restart interval equal
+                        to the checkpoint interval
    ===================  ============================================================  ========
 
 The cases for the surplus data and for the wrong marker inside a
@@ -1046,7 +1139,11 @@ positions, run outside the testbench, placed the later ring-1 images of
 
 In ``long_subsegment`` every AC symbol of run 0 is rare in the tables, so
 its code is about 10 bits long, and a block that codes all 63 AC
-coefficients takes about 180 bytes.
+coefficients takes about 180 bytes. In ``error_starts`` ring 0 also loads
+tables 1 for its first image, which it does not use, so that its DATA
+follows ring 1's. The images of the second part are placed so that an
+error meets a subsegment start while the other ring's context writes
+checkpoints.
 
 3. Sizes
 ========
@@ -1146,6 +1243,7 @@ CASE_FUNCTIONS = [
     ("workload", case_workload),
     ("long_subsegment", case_long_subsegment),
     ("room_layout", case_room_layout),
+    ("error_starts", case_error_starts),
 ]
 
 
