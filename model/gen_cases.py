@@ -990,6 +990,28 @@ def case_error_starts(summary):
     write_case("error_starts", streams, summary)
 
 
+# Component bytes 1 to 3 at every place of the MCU
+PLACES = encode.Layout("components 1, 2, 3 in turn", [1, 2, 3, 1, 2, 3, 1, 2, 3, 1],
+                       {1: (0, 0), 2: (1, 1), 3: (1, 1)})
+
+
+def case_bad_layout(summary):
+    rng = random.Random(1616)
+    streams = [RingStream(0), RingStream(1)]
+    for stream in streams:
+        stream.tables(make_image(rng, encode.YUV444, 4, "medium").tables)
+
+        def data():
+            return bytes(rng.randrange(256) for _ in range(40))
+
+        stream.error_image(PLACES, 0, data(), blocks=3, note="LAYOUT of 0 MCUs, 3 blocks an MCU")
+        stream.error_image(PLACES, 5, data(), blocks=0, note="LAYOUT of 0 blocks")
+        stream.error_image(PLACES, 4, data(), blocks=11, note="LAYOUT of 11 blocks")
+        stream.error_image(PLACES, 4, data(), blocks=3, last_keep=0x00FF,
+                           note="LAYOUT tkeep disagreeing with the count")
+    write_case("bad_layout", streams, summary)
+
+
 # -----------------------------------------------------------------------------
 # README
 # -----------------------------------------------------------------------------
@@ -1126,6 +1148,12 @@ it serves.
                         matches no entry, an EOI marker where data is expected,
                         or a wrong restart marker with the restart interval equal
                         to the checkpoint interval
+   ``bad_layout``       on each ring four bad LAYOUTs whose component bytes are 1,    none
+                        2, 3, 1, 2, 3, 1, 2, 3, 1: 0 MCUs (3 blocks an MCU), 0
+                        blocks, 11 blocks, and ``tkeep`` of the last beat
+                        disagreeing with the count, each with 40 bytes of DATA in
+                        one final packet, so every block is an error block of
+                        component 0
    ===================  ============================================================  ========
 
 The cases for the surplus data and for the wrong marker inside a
@@ -1244,6 +1272,7 @@ CASE_FUNCTIONS = [
     ("long_subsegment", case_long_subsegment),
     ("room_layout", case_room_layout),
     ("error_starts", case_error_starts),
+    ("bad_layout", case_bad_layout),
 ]
 
 
