@@ -883,6 +883,14 @@ def case_long_subsegment(summary):
     write_case("long_subsegment", streams, summary)
 
 
+def case_long_intervals(summary):
+    rng = random.Random(1717)
+    streams = [RingStream(0), RingStream(1)]
+    long_image(streams[0], rng, encode.FOUR, 30, 10)
+    long_image(streams[1], rng, encode.FOUR, 24, 12)
+    write_case("long_intervals", streams, summary)
+
+
 ROOM_LEAD_MCUS = 13
 ROOM_WAITING_MCUS = 100
 
@@ -1133,6 +1141,10 @@ it serves.
                         twice a ring: 200 grayscale MCUs on ring 0 and 20 MCUs of
                         10 blocks on ring 1 at checkpoint interval 255, every
                         block coding all 63 AC coefficients
+   ``long_intervals``   MCUs of 10 blocks of the same kind at checkpoint intervals    none
+                        10 (ring 0, three subsegments of 17.8 KB) and 12 (ring 1,
+                        two of 21.4 KB), so every whole subsegment is larger than
+                        a ring
    ``room_layout``      on each ring a 4:2:0 image of 13 MCUs, then a grayscale       none
                         image of 100 low-detail MCUs in one final DATA packet,
                         which reuses the tables so that its LAYOUT follows the
@@ -1165,13 +1177,13 @@ positions, run outside the testbench, placed the later ring-1 images of
 ``errors`` between 317 and 340 KB in both of its bench runs, so between
 2^18 and 2^19 bytes.
 
-In ``long_subsegment`` every AC symbol of run 0 is rare in the tables, so
-its code is about 10 bits long, and a block that codes all 63 AC
-coefficients takes about 180 bytes. In ``error_starts`` ring 0 also loads
-tables 1 for its first image, which it does not use, so that its DATA
-follows ring 1's. The images of the second part are placed so that an
-error meets a subsegment start while the other ring's context writes
-checkpoints.
+In ``long_subsegment`` and ``long_intervals`` every AC symbol of run 0 is
+rare in the tables, so its code is about 10 bits long, and a block that
+codes all 63 AC coefficients takes about 180 bytes. In ``error_starts``
+ring 0 also loads tables 1 for its first image, which it does not use, so
+that its DATA follows ring 1's. The images of the second part are placed
+so that an error meets a subsegment start while the other ring's context
+writes checkpoints.
 
 3. Sizes
 ========
@@ -1270,6 +1282,7 @@ CASE_FUNCTIONS = [
     ("index_full", case_index_full),
     ("workload", case_workload),
     ("long_subsegment", case_long_subsegment),
+    ("long_intervals", case_long_intervals),
     ("room_layout", case_room_layout),
     ("error_starts", case_error_starts),
     ("bad_layout", case_bad_layout),
