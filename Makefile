@@ -11,7 +11,7 @@ JOBS       ?= 8
 RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 MODEL_FILES = $(wildcard tb/models/*.v)
-BENCH_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS  = $(shell tr ' ' ',' < tb/bench_runs.txt)
 
 .PHONY: all help cases model-test lint sim sim-% four-state signoff-function signoff-early ci signoff port-nets late-change-counts clock-tree-report hold-margin-report power-classes internal-checks eco signoff-eco late-change-check routed-equiv handoff handoff-views views-check clean
 

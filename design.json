@@ -54,12 +54,7 @@
       "+test=workload",
       "+test=reset",
       "+test=room",
-      "+test=small +gap_pct=50 +ready_pct=25 +mix=random +seed=6",
-      "+test=long_subsegment",
-      "+test=long_intervals",
-      "+test=room_layout +ready_pct=5",
-      "+test=error_starts",
-      "+test=bad_layout"
+      "+test=small +gap_pct=50 +ready_pct=25 +mix=random +seed=6"
     ],
     "timescale": "1ns/1ps"
   },
