@@ -8,8 +8,8 @@ Run port-faults-1: four port faults and their mends
 
 Four behaviours of commit b03fb35 broke the interface document on legal
 input. Each has a bench run of its own, written from the interface
-document, that fails on the RTL of b03fb35 and passes on commit 27211bb.
-The bench of 27211bb was run on both RTLs (``make sim``, Verilator), with
+document, that fails on the RTL of b03fb35 and passes on commit 704c5b8.
+The bench of 704c5b8 was run on both RTLs (``make sim``, Verilator), with
 the same case files.
 
 Faults and mends
@@ -51,10 +51,10 @@ Bench runs
 The new runs and their first failing line on the RTL of b03fb35 are
 listed below.
 
-.. table:: New bench runs on b03fb35 and on 27211bb
+.. table:: New bench runs on b03fb35 and on 704c5b8
 
    =============================  =====  ========================================================  ========
-   Run                            Fault  On b03fb35                                                27211bb
+   Run                            Fault  On b03fb35                                                704c5b8
    =============================  =====  ========================================================  ========
    ``long_subsegment``            1      no beat moved for 20000 cycles with the egress ready      PASS
                                          (ring 0 344 of 800 beats out), edge 31381
@@ -68,7 +68,7 @@ listed below.
                                          edge 223
    =============================  =====  ========================================================  ========
 
-On 27211bb all 17 runs of ``make sim`` and of ``make internal-checks``
+On 704c5b8 all 17 runs of ``make sim`` and of ``make internal-checks``
 end in BENCH PASS, ``make four-state`` passes, ``make model-test`` passes
 14 tests and ``make lint`` gives no warning. The workload figure is 966
 symbols per 1000 cycles on both RTLs (139,252 cycles). The 12 earlier runs
@@ -84,9 +84,10 @@ Trial layout
 ============
 
 Before the recording run, the 900 MHz slice and the grade were laid out
-from the RTL of the mends without the last change to the skim's holder
-enable (which moved the follow step into stage B), and the 900 MHz layout
-was judged by ``signoff run --only slack,electrical``:
+from an earlier version of the mends, whose skim holder followed the read
+position on the window check of stage A rather than on stage B (the RTL of
+commit 736f6be otherwise), and the 900 MHz layout was judged by ``signoff
+run --only slack,electrical``:
 
 .. code-block:: text
 
@@ -96,8 +97,42 @@ was judged by ``signoff run --only slack,electrical``:
 The grade's own flow report gave +21.5 ps of setup at 1.000 ns. The
 recording run full-pass-10 gives the figures of the final RTL.
 
+Sign-off bench
+==============
+
+The first recording run, on commit 27211bb with the five runs added to
+``design.json``, stopped in the sign-off's design group, which allows the
+bench twelve runs:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 64 s
+           fail bench/runs: 17 runs (at most 12)
+
+The run was stopped. The twelve runs stay in ``design.json``, and the five
+new ones are an extra bench of the sign-off's mutant and coverage checks
+(commit 704c5b8), which the sign-off runs without a mutant too. The
+function groups on 704c5b8:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        15 of 15 items passed, 23 s
+   PASS  coverage     3 of 3 items passed, 26 s
+   PASS  mutants      2 of 2 items passed, 311 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Six mutants survive: 1, 5, 23 and 28 of the general draw, and 95 and 100
+of the control draw. Number 28 is the over-fill check at code length 5,
+survivor 29 of run mutants-6 under a new number. Number 100 holds the
+table builder's update condition true, so its registers also step while
+it is idle; each build loads them again at its start. The control draw's
+survivors 98 and 101 of run mutants-6 are not among them. The sign-off's release bars count the
+twelve runs of ``design.json`` alone, so the five new runs do not count
+towards its mutant figures at a release.
+
 Not checked
 ===========
 
-The mutants of the new RTL are drawn by the sign-off's own mutant check in
-run full-pass-10; no separate mutant run was made.
+Survivor 100 was not answered with a new test.
