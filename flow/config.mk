@@ -105,10 +105,11 @@ export JHD_PORT_BUFFER       = BUFx6f_ASAP7_75t_R
 # 900 MHz stepping.
 #
 # The grade fits the 900 MHz slice's spine slot, so it takes that slice's core
-# (specification, section 8: 406.944 x 162.540 um from the synthesized area
-# of the 900 MHz netlist at 50%) instead of sizing one from its own netlist,
-# whose area differs; make outline-check compares the layouts' die and pins.
+# (406.512 x 162.540 um, sized by the 900 MHz floorplan from its synthesized
+# area at 50%) instead of sizing one from its own netlist, whose area
+# differs. The figure must follow the 900 MHz layout whenever its netlist
+# changes; make outline-check compares the layouts' die and pins.
 ifeq ($(JHD_GRADE),1g)
 export SLEW_MARGIN   = 10
-export JHD_CORE_SIZE = 406.944 162.540
+export JHD_CORE_SIZE = 406.512 162.540
 endif
