@@ -678,20 +678,20 @@ once more, over the wires that lead to those buffers too. Setup is
 repaired to a 15 ps margin, which also stops hold repair from padding a
 path beyond that setup slack.
 
-In run full-pass-8 the clock tree report gave the nominal insertion delays
-below. The port registers lie within 14.0 ps of the mean arrival of all
-registers at SS, the memory clock pins within 22.6 ps, the worst
-clock-pin slew at TT is 30.3 ps, and no clock net reaches 90 ps at SS
-(worst 87.6 ps).
+In run full-pass-10 the clock tree report gave the nominal insertion delays
+below. The port registers lie within 10.4 ps of the mean arrival of all
+registers at SS, the memory clock pins within 22.3 ps, the worst
+clock-pin slew at TT is 32.2 ps, and no clock net reaches 90 ps at SS
+(worst 78.8 ps).
 
-.. table:: Clock insertion delay at SS (run full-pass-8)
+.. table:: Clock insertion delay at SS (run full-pass-10)
 
    ==============  ======  ==============================
    Sinks           Count   Least / mean / most (ps)
    ==============  ======  ==============================
-   registers       28,915  373.4 / 395.5 / 425.4
-   port registers  412     381.4 / 391.9 / 397.5
-   memories        16      399.1 / 409.6 / 418.0
+   registers       28,843  385.3 / 409.6 / 443.2
+   port registers  412     399.2 / 408.1 / 413.5
+   memories        16      407.2 / 422.6 / 431.9
    ==============  ======  ==============================
 
 In release 1.1 the registers spread from 378.8 to 488.3 ps at SS. The
@@ -703,8 +703,9 @@ skew bound does not reach across a gate. All 804 registers over 440 ps were
 in these groups, and their late capture clock cost about a quarter of the
 hold buffers that could be traced to an endpoint (run scan-leaf-1). With
 the region sized from its cells (section 8.2) these groups are compact,
-and the latest register arrives at 425.4 ps, so the tree's settings were
-left as they were (run full-pass-8).
+and the latest register arrived at 425.4 ps in run full-pass-8, so the
+tree's settings were left as they were. In run full-pass-10 it arrives at
+443.2 ps.
 
 9.1 Scan chains
 ---------------
@@ -768,21 +769,21 @@ the sign-off keeps at least 5 ps.
 
 The result is given below.
 
-.. table:: Hold repair and its result (release 1.1 against run full-pass-8)
+.. table:: Hold repair and its result (release 1.1 against run full-pass-10)
 
    =================================  ============  ============
-   Figure                             Release 1.1   full-pass-8
+   Figure                             Release 1.1   full-pass-10
    =================================  ============  ============
    repair margin, first stepping      15 ps         10 ps
    repair margin, late change         5 ps          8 ps
-   scan hops that change clock leaf   22,824        1,341
-   hold buffers, first stepping       16,877        5,827
-   share of cell area, first          6.75%         2.47%
-   hold buffers, second stepping      16,877        5,846
-   share of cell area, second         6.75%         2.47%
-   hold slack at FF, first            +9.3 ps       +8.0 ps
+   scan hops that change clock leaf   22,824        1,347
+   hold buffers, first stepping       16,877        3,344
+   share of cell area, first          6.75%         1.46%
+   hold buffers, second stepping      16,877        3,359
+   share of cell area, second         6.75%         1.46%
+   hold slack at FF, first            +9.3 ps       +10.8 ps
    hold slack at FF, second           +3.1 ps       +7.6 ps
-   cells added by the late change     86            48
+   cells added by the late change     86            25
    =================================  ============  ============
 
 10. Late change
@@ -823,8 +824,8 @@ are as follows.
 
 The first stepping pays no hold margin in advance for the second, so the
 late change takes on every endpoint that it reads under 13 ps over the
-first stepping's 5 ps uncertainty. In run full-pass-8 it added 48 cells,
-0.04% of the start's instances, well within the 3% that the goal allows.
+first stepping's 5 ps uncertainty. In run full-pass-10 it added 25 cells,
+0.02% of the start's instances, well within the 3% that the goal allows.
 
 The routed netlist is proved equivalent to the RTL, and the second
 stepping has its own sign-off configuration, ``signoff/jhd_slice_eco.toml``,
@@ -836,20 +837,20 @@ on, counted as the sign-off counts them (taps, fill and memories aside).
 The goal is derived again whenever the first stepping is rebuilt; before
 release 1.3 it stood at 3,816, from release 1.0's 127,211.
 
-.. table:: Second stepping against the first (run full-pass-8)
+.. table:: Second stepping against the first (run full-pass-10)
 
    =============================  =============  =============  ============
    Figure                         First          Second         Limit
    =============================  =============  =============  ============
    Hold uncertainty               5 ps           10 ps          --
-   Setup slack, SS                +5.8 ps        +9.6 ps        0
-   Hold slack, FF                 +8.0 ps        +7.6 ps        0
-   Worst pin transition, SS       118.4 ps       91.6 ps        140 / 100 ps
-   Worst clock-net pin, SS        87.6 ps        the same       100 ps
-   Cells added                    --             48             3,816
+   Setup slack, SS                +57.2 ps       +57.2 ps       0
+   Hold slack, FF                 +10.8 ps       +7.6 ps        0
+   Worst pin transition, SS       99.8 ps        91.2 ps        140 / 100 ps
+   Worst clock-net pin, SS        78.8 ps        78.8 ps        100 ps
+   Cells added                    --             25             3,398
    Cells moved or resized         --             0              --
-   Hold buffers, share of area    2.47%          2.47%          10%
-   Power at TT, workload          57.11 mW       57.11 mW       --
+   Hold buffers, share of area    1.46%          1.46%          10%
+   Power at TT, workload          57.34 mW       57.34 mW       --
    =============================  =============  =============  ============
 
 The first stepping's clock tree is built under the 100 ps limit (section
