@@ -10,42 +10,72 @@ Sestriere-JHD slice: integration notes
 ============
 
 ``jhd_slice`` decodes the entropy-coded data of baseline JPEG images into
-8x8 blocks of coefficients. It is a flat hard block in ASAP7, clocked at
-900 MHz by one clock, ``clk``, and the accelerator places sixteen of them
-along its stream spine. The die is 409.104 x 164.700 um and holds 16
-memories (Sestriere-JHD slice: specification, section 8). All 431 signal
-pins lie on the long south edge, which faces the spine. The block's supply
-pins are its M7 straps, and M8 and M9 are left to the top level. The block
-comes in two steppings with the same pins and budgets (section 6). What the
-block does at its ports is given in the interface document
-(Sestriere-JHD slice: interface).
+8x8 blocks of coefficients. It is a flat hard block in ASAP7, clocked at 900
+MHz by one clock, ``clk``, and the accelerator places sixteen of them along
+its stream spine. The die is 408.672 x 164.700 um and holds 16 memories
+(Sestriere-JHD slice: specification, section 8). All 431 signal pins lie on
+the long south edge, which faces the spine. The block's supply pins are its
+M7 straps, and M8 and M9 are left to the top level. The block comes in two
+steppings with the same pins and budgets (section 6), and a 1 GHz grade is
+built from the same RTL on a die of its own (section 6.3). What the block
+does at its ports is given in the interface document (Sestriere-JHD slice:
+interface).
 
-These notes describe release 1.2, commit dbca2bf (run release-1.2), and
-the 1 GHz grade of release 1.3 from its recording run (section 6.3). Run
-release-1.2 rebuilt the layouts of its recording run, full-pass-8, bit for
-bit, so the figures that name either run are those of the release.
-Release 1.1 was commit 5addcde (run release-1.1, layouts of run
-full-pass-6) and release 1.0 commit fd1eac3 (run release-1).
+These notes describe release 1.3, commit 704c5b8, in all three
+configurations, with the figures of its recording run full-pass-10.
+Release 1.2 was commit dbca2bf (run release-1.2), release 1.1 commit
+5addcde and release 1.0 commit fd1eac3.
 
-1.1 Changes in release 1.2
+1.1 Changes in release 1.3
 --------------------------
 
-Release 1.2 has the pins, outline, budgets and function of release 1.1.
-For the top level the changes are the following.
+For the top level the changes against release 1.2 are the following.
 
-- Power: each memory's clock now runs only in cycles with an access, so a
-  slice takes 57.11 mW at TT on the workload run instead of 90.21 mW,
-  and the sixteen slices of the spine 913.8 mW instead of 1,443.4 mW
-  (section 7).
-- Hold at the ports: the worst hold slack that the block leaves on its
-  input ports at FF rose in both steppings, on the ingress inputs from 9.3
-  to 29.6 ps (first stepping) and from 3.1 to 24.4 ps (second), so
-  the top level has that much more room for skew (section 3). The scan
-  outputs leave 53.0 ps instead of 77.2 ps.
-- Clock-to-output at the pins changed by the amounts in section 3.1,
-  since the clock tree was built again.
-- The clock tree arrives earlier: the mean register arrival at SS is
-  395.5 ps from the ``clk`` pin, against 400.1 ps (section 4).
+- Function: four faults at the ports are mended. An image whose
+  subsegment between two checkpoints is larger than a ring (16 KB), or
+  whose checkpoints lie more than 16 KB apart, now decodes, where the
+  ring's output stopped before. ``s_axis_room`` of a ring now falls for an
+  image opened by a LAYOUT that waited behind the open image, where it
+  stayed high. A decode error on the first block of a subsegment no
+  longer lets the ring free data that the skim has not yet handed on. The
+  error blocks of a bad LAYOUT carry component 0 in ``m_axis_tuser``.
+- Interface: the ports, protocol and rules are those of release 1.2. The
+  interface document now states several points that it left open, among
+  them the bound on the rise of ``s_axis_room``, the end of a block at a
+  ZRL that reaches coefficient 63, and that ``m_axis_tready`` is not
+  captured by a flip-flop (Sestriere-JHD slice: interface, sections 1,
+  3.7 and 5).
+- Outline and pins: the die of both steppings is 408.672 x 164.700 um, 0.432
+  um narrower than release 1.2's 409.104 x 164.700 um, and every signal pin
+  lies 0.192 um further west, at the same pitch and in the same order. The
+  floorplan sizes the core from the synthesized cell area, which fell with
+  the mends, so the outline that the specification fixes at RTL freeze was
+  not kept (Sestriere-JHD slice: specification, section 8). The supply
+  straps did not move. The grade keeps the die of 409.104 um, so its signal
+  pins lie 0.192 um east of the steppings' (section 6.3).
+- Budgets: the port budgets, the pin order and the power grid are those
+  of release 1.2.
+- Timing: the layouts were built again, so every layout figure of these
+  notes is new. The figures that the top level reads moved as follows,
+  release 1.2 (run full-pass-8) against release 1.3 (run full-pass-10).
+
+.. table:: Figures at the boundary, release 1.2 against release 1.3
+
+   =============================================  ======================  ======================
+   Figure                                         Release 1.2             Release 1.3
+   =============================================  ======================  ======================
+   die of the steppings                           409.104 x 164.700 um    408.672 x 164.700 um
+   first signal pin (``clk``), x                  8.460 um                8.268 um
+   mean register clock arrival, SS, nominal       395.5 ps                409.6 ps
+   the same, with the sign-off's derates          386.8 ps                400.9 ps
+   port register skew, sign-off, SS / TT / FF     13.4 / 12.7 / 12.8 ps   10.0 / 6.5 / 8.4 ps
+   worst clock net, SS                            87.6 ps                 78.8 ps
+   worst hold slack at FF, first stepping         +8.0 ps                 +10.8 ps
+   worst hold slack at FF, second stepping        +7.6 ps                 +7.6 ps
+   scan flops                                     28,915                  28,843
+   power at TT, workload                          57.11 mW                57.34 mW
+   static IR drop, VDD / VSS                      0.40 / 0.34%            0.37 / 0.33%
+   =============================================  ======================  ======================
 
 2. Pins
 =======
@@ -55,23 +85,26 @@ reaching 0.240 um into the die, at one pitch of 0.912 um (19 M5 tracks)
 centred on the edge. ``flow/pin_order.txt`` gives their order from west to
 east, one port bit a line, and the floorplan places them in that order. It
 is generated by ``flow/pin_order.py``. The groups below give the pin
-centres in the layouts of runs full-pass-5, release-1.1 and full-pass-8.
+centres in the layouts of run full-pass-10. The grade's die is 0.432 um
+wider, so each of its pins lies 0.192 um east of the same pin of the
+steppings.
 
-.. table:: Pin groups on the south edge, west to east
+.. table:: Pin groups on the south edge, west to east (run full-pass-10)
 
-   ========  =====  ===================================================  ================
-   Group     Pins   Order                                                x (um)
-   ========  =====  ===================================================  ================
-   control   19     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0]`` to   8.460 to 24.876
+   ========  =====  ===================================================  ================  ================
+   Group     Pins   Order                                                x, steppings      x, grade (um)
+                                                                         (um)
+   ========  =====  ===================================================  ================  ================
+   control   19     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0]`` to   8.268 to 24.684   8.460 to 24.876
                     ``[7]``, ``scan_out[0]`` to ``[7]``
-   ingress   149    byte lanes 0 to 15 of ``s_axis_tdata``, each         25.788 to 160.764
-                    followed by its ``s_axis_tkeep`` bit, then
+   ingress   149    byte lanes 0 to 15 of ``s_axis_tdata``, each         25.596 to         25.788 to
+                    followed by its ``s_axis_tkeep`` bit, then           160.572           160.764
                     ``s_axis_tlast``, ``s_axis_tvalid``,
                     ``s_axis_tready``, ``s_axis_room[0]``, ``[1]``
-   egress    263    ``m_axis_tdata[0]`` to ``[255]``,                    161.676 to 400.620
-                    ``m_axis_tuser[0]`` to ``[3]``, ``m_axis_tlast``,
+   egress    263    ``m_axis_tdata[0]`` to ``[255]``,                    161.484 to        161.676 to
+                    ``m_axis_tuser[0]`` to ``[3]``, ``m_axis_tlast``,    400.428           400.620
                     ``m_axis_tvalid``, ``m_axis_tready``
-   ========  =====  ===================================================  ================
+   ========  =====  ===================================================  ================  ================
 
 Signal routing inside the block uses M2 to M7 only. The top level reaches
 each pin on M5 from the south.
@@ -101,100 +134,42 @@ The stream budgets hold in shift mode as well. The sign-off times every
 port with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. Every stream and
 reset port reaches a register of its own through buffers and inverters
 only, and the clock tree report traced 412 such port registers (run
-full-pass-8). ``m_axis_tready`` is the exception. It reaches the load
-enables of the egress registers through a few gates, and its worst setup
-path at SS ends at the egress valid register.
+full-pass-10). ``m_axis_tready`` is the exception. It reaches the load
+enables of the egress registers through a few gates, and at TT and FF the
+worst setup path of the first stepping runs from it to the egress user
+register of ``m_axis_tuser[3]``.
 
 The hold slack that the block leaves on the port paths at FF is the margin
 that the top level can spend on clock skew between the spine's registers
-and the block's, beyond the hold uncertainty of the stepping. It is given
-below for each port group, extracted, in function mode, with the minimum
-delays of 0 ps from the mean register arrival (``make
-hold-margin-report``). Shift mode gives the same figures in the first
-stepping.
-
-.. table:: Worst hold slack on the port paths at FF (ps, run full-pass-8)
-
-   ==========================================  ==========  =============  ==============
-   Port group                                  Direction   First          Second
-                                                           stepping       stepping
-   ==========================================  ==========  =============  ==============
-   ``s_axis_tdata``, ``tkeep``, ``tlast``,     input       29.6           24.4
-   ``tvalid``
-   ``m_axis_tready``                           input       94.7           89.6
-   ``rst_n``                                   input       38.8           33.5
-   ``scan_in``                                 input       20.8           15.6
-   ``s_axis_tready``, ``s_axis_room``          output      83.2           78.4
-   ``m_axis_tdata``, ``tuser``, ``tlast``,     output      78.1           73.2
-   ``tvalid``
-   ``scan_out``                                output      53.0           48.2
-   ==========================================  ==========  =============  ==============
-
-The scan inputs leave the least, 20.8 ps in the first stepping and 15.6 ps
-in the second, on ``scan_in[0]`` into the first flop of its chain. The
-second stepping's figures are after its own 10 ps of hold uncertainty,
-against the first's 5 ps, so the top level can spend up to 15.6 ps of its
-own skew on the inputs of either stepping. In release 1.1 the ingress
-inputs left only 9.3 and 3.1 ps (run full-pass-6). The scan outputs lost
-24 ps against release 1.1, since the chains now end on other flops, and
-keep 48.2 ps. The second stepping's column comes from the same script run
-on its layout with its parasitics and its constraints read after the
-first's, in function mode only.
+and the block's, beyond the hold uncertainty of the stepping. It is
+measured for each port group by ``make hold-margin-report``, extracted,
+in function mode, with the minimum delays of 0 ps from the mean register
+arrival. The report was not run on the layouts of
+release 1.3 for these notes, because it runs only after the recording run
+has ended, so the figures by port group are not given. The sign-off bounds
+them. Its worst hold slack at FF over every endpoint, port paths included,
+is +10.8 ps in the first stepping and +7.6 ps in the second, each after
+the stepping's own hold uncertainty, and its worst hold slack to an output
+port is +68.9 and +63.9 ps, on ``scan_out[4]`` in both (run full-pass-10).
+The top level can therefore spend at least 7.6 ps of its own skew on the
+ports of either stepping.
 
 3.1 Outputs driven at their pins
 --------------------------------
 
-From release 1.1 every output is driven by a ``BUFx6f_ASAP7_75t_R`` in the
-first row above its pin, so each output port net is about 1.4 um long
-(Sestriere-JHD slice: specification, section 8.1). In release 1.0 the
-egress outputs were driven by repair buffers beside the egress registers,
-which stand under the reorder memories, up to 145.8 um of wire from their
-pins (run record port-nets-1). The long wire now lies inside the block,
-between the register and the buffer, where the timing views hold it, and
-the top level's load on a pin meets only the short port net. The views'
-clock-to-output arcs therefore agree with the layout within 0.27 ps at
-every corner (section 6.2, run full-pass-8), against up to 6.2 ps in
-release 1.0, and the top level needs no margin on the egress outputs
-beyond its own. In release 1.2 the egress clock-to-output at SS is 781.5
-ps, against 915.3 ps in release 1.1, with the layout built again on the
-new floorplan; the paths were not compared one by one.
-
-The tables give, for each port group, corner and stepping, the
-clock-to-output of the outputs and the hold figure of the inputs, each the
-worst over the group's pins, as ``make views-check`` reads them from the
-timing views and times them in the layout with the sign-off's parasitics,
-nominal, from the ``clk`` pin, with the constraints' 4 fF load on the
-outputs. The views carry no hold uncertainty, which the top level adds
-with the stepping's own (5 or 10 ps); the slack left to the top level is
-in the table above.
-
-.. table:: Clock-to-output at the pins: view / layout / largest difference (ps, run full-pass-8)
-
-   ==================================================  =========  ======================  ======================  ======================
-   Group                                               Stepping   SS                      TT                      FF
-   ==================================================  =========  ======================  ======================  ======================
-   ``s_axis_tready``, ``s_axis_room``                  first      629.6 / 629.9 / 0.25    442.8 / 443.0 / 0.25    337.1 / 337.4 / 0.25
-                                                       second     629.6 / 629.9 / 0.25    442.8 / 443.0 / 0.25    337.1 / 337.4 / 0.25
-   ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``  first      781.5 / 781.7 / 0.27    558.2 / 558.5 / 0.27    430.1 / 430.3 / 0.27
-                                                       second     781.7 / 781.9 / 0.27    558.3 / 558.6 / 0.27    430.2 / 430.4 / 0.27
-   ``scan_out``                                        first      581.5 / 581.7 / 0.25    411.7 / 411.9 / 0.25    315.3 / 315.6 / 0.26
-                                                       second     581.5 / 581.7 / 0.25    411.7 / 411.9 / 0.25    315.3 / 315.6 / 0.26
-   ==================================================  =========  ======================  ======================  ======================
-
-.. table:: Hold at the input pins in the views, from the clk pin (ps, run full-pass-8)
-
-   ==================================================  =========  ======================  ======================  ======================
-   Group                                               Stepping   SS                      TT                      FF
-   ==================================================  =========  ======================  ======================  ======================
-   ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid``  first      239.6                   188.9                   160.0
-                                                       second     239.6                   188.9                   160.0
-   ``m_axis_tready``                                   first      87.4                    90.5                    91.6
-                                                       second     87.4                    90.4                    91.5
-   ``rst_n``                                           first      214.0                   173.5                   149.8
-                                                       second     214.0                   173.5                   149.8
-   ``scan_in``                                         first      272.2                   208.3                   172.9
-                                                       second     272.2                   208.3                   172.9
-   ==================================================  =========  ======================  ======================  ======================
+Every output is driven by a ``BUFx6f_ASAP7_75t_R`` in the first row above
+its pin (Sestriere-JHD slice: specification, section 8.1), so each output
+port net of the steppings is 1.12 to 1.49 um of routed wire (``make
+port-nets``, run full-pass-10). The long wire from a register to its
+output lies inside the block, between the register and the buffer, where
+the timing views hold it, and the top level's load on a pin meets only the
+short port net. ``make views-check`` reads the timing views
+back and compares their clock-to-output and input hold figures with the
+layout, for each port group, corner and stepping, timed nominally from the
+``clk`` pin with the sign-off's parasitics (section 6.2). It had not run on
+the views of release 1.3 when these notes were written, so those figures,
+and how closely the views agree with the layout, are not given for this
+release.
 
 4. Clock
 ========
@@ -203,44 +178,43 @@ in the table above.
 LVT buffers, no two of its cells more than 90 um apart, and the memories'
 clock pins hang on the register tree (Sestriere-JHD slice: specification,
 section 9). Every memory is clocked through a clock gate of its own, which
-stops its clock in cycles without an access. Every clock net stays under
-90 ps at SS (worst 87.6 ps, run full-pass-8), so the tree meets the second
-stepping's 100 ps limit too.
-The clock tree report gave the nominal insertion delays below, from the
+stops its clock in cycles without an access. Every clock net of the
+steppings stays under 90 ps at SS (worst 78.8 ps, run full-pass-10), so the
+tree meets the second stepping's 100 ps limit too. The clock tree report gave the nominal insertion delays below, from the
 ``clk`` pin and without the derates of on-chip variation.
 
-.. table:: Clock insertion delay of the first stepping (ps, run full-pass-8)
+.. table:: Clock insertion delay of the first stepping (ps, run full-pass-10)
 
    ==============  ======  ======================  ======================  ======================
    Sinks           Count   SS least / mean / most  TT least / mean / most  FF least / mean / most
    ==============  ======  ======================  ======================  ======================
-   registers       28,915  373.4 / 395.5 / 425.4   272.7 / 292.4 / 313.7   216.0 / 234.4 / 254.3
-   port registers  412     381.4 / 391.9 / 397.5   279.1 / 292.5 / 299.1   221.8 / 236.6 / 243.9
-   memories        16      399.1 / 409.6 / 418.0   299.6 / 304.1 / 311.3   237.1 / 244.9 / 250.9
+   registers       28,843  385.3 / 409.6 / 443.2   289.7 / 302.3 / 326.1   231.1 / 242.4 / 261.6
+   port registers  412     399.2 / 408.1 / 413.5   294.7 / 302.5 / 307.0   233.0 / 243.7 / 249.6
+   memories        16      407.2 / 422.6 / 431.9   304.3 / 312.4 / 318.7   245.8 / 250.9 / 255.1
    ==============  ======  ======================  ======================  ======================
 
-The port budgets count from the mean register arrival, which is 395.5 ps
+The port budgets count from the mean register arrival, which is 409.6 ps
 after the ``clk`` pin at SS. The sign-off's own figure, with the derates,
-is 386.8 ps. The skew at the port registers is given below. The sign-off
+is 400.9 ps. The skew at the port registers is given below. The sign-off
 measures it by a definition of its own over 429 port registers, and the
-clock tree report gives the largest distance of one of its 412 traced
-port registers from the mean of all registers, so the two figures differ
-by a few ps.
+clock tree report gives the largest distance of one of its 412 traced port
+registers from the mean of all registers, so the two figures differ by a
+few ps.
 
-.. table:: Skew at the port registers (ps, run full-pass-8)
+.. table:: Skew at the port registers (ps, run full-pass-10)
 
    ==================================================  =========  =====  =====  =====
    Figure                                              Stepping   SS     TT     FF
    ==================================================  =========  =====  =====  =====
-   port register skew, sign-off (bound 55.6)           first      13.4   12.7   12.8
-   largest distance from the mean, clock tree report   first      14.0   13.2   12.6
-   port register skew, sign-off (bound 55.6)           second     13.4   12.7   12.8
-   largest distance from the mean, clock tree report   second     14.0   13.2   12.6
+   port register skew, sign-off (bound 55.6)           first      10.0   6.5    8.4
+   largest distance from the mean, clock tree report   first      10.4   7.6    9.4
+   port register skew, sign-off (bound 55.6)           second     10.0   6.5    8.4
+   largest distance from the mean, clock tree report   second     10.4   7.6    9.4
    ==================================================  =========  =====  =====  =====
 
 The second stepping keeps the first's clock tree, which its sign-off's
-comparison with the first stepping confirms, so its insertion delays are
-the first's within the load of the buffers that the change adds.
+comparison with the first stepping confirms, and its clock tree report
+gives the first's insertion delays to within 0.1 ps (run full-pass-10).
 
 5. Reset and packet source
 ==========================
@@ -287,31 +261,32 @@ the unchanged RTL, and the second stepping is signed off with a
 configuration of its own, which also compares its layout with the first's.
 The two steppings are compared below.
 
-.. table:: Steppings (run full-pass-8)
+.. table:: Steppings (run full-pass-10)
 
    ========  ====================================  ===========  ==========  ============
    Stepping  Routed database                       Hold         Transition  Verdict
                                                    uncertainty  limit
    ========  ====================================  ===========  ==========  ============
-   first     built from the RTL, 115,865 standard  5 ps         140 ps      SIGNOFF PASS
+   first     built from the RTL, 113,133 standard  5 ps         140 ps      SIGNOFF PASS
              cells
-   second    the first's with 48 buffers added,    10 ps        100 ps      SIGNOFF PASS
+   second    the first's with 25 buffers added,    10 ps        100 ps      SIGNOFF PASS
              none moved or resized
    ========  ====================================  ===========  ==========  ============
 
 The sign-off's comparison with the first stepping (ports, pins and their
 order, outline, logic, clock tree and the placement of every cell of the
-first stepping) passed for the second stepping in run full-pass-8 with
+first stepping) passed for the second stepping in run full-pass-10 with
 no change in any of them, and the sign-off finds no pin at 100 ps or more
-(worst 91.6 ps at SS).
+(worst 91.2 ps at SS).
 
 6.2 Hand-off views
 ------------------
 
 ``make handoff``, run after ``make signoff``, writes the views of the first
-stepping to ``build/handoff/base`` and those of the second to
-``build/handoff/eco``, and ``MANIFEST.txt`` in each folder names every
-file with the run and commit that made it. The views are listed below.
+stepping to ``build/handoff/base``, those of the second to
+``build/handoff/eco`` and those of the grade to ``build/handoff/1g``, and
+``MANIFEST.txt`` in each folder names every file with the run and commit
+that made it. The views are listed below.
 The corners are the kit's slow (SS, 0.63 V, 100 C), typical (TT) and fast
 (FF) standard-cell libraries.
 
@@ -352,14 +327,10 @@ paths through the memories are timed at SS and FF with the typical view
 under a 10% derate and are estimates.
 
 ``make views-check`` reads each stepping's timing views and abstract back
-in sessions of their own and compares them with the routed layout. Every
-pin, its edge, layer and order, and every setup, hold and clock-to-output
-figure of the views agree with the layout within the check's 5 ps
-tolerance in both steppings at SS, TT and FF (section 3.1). In release 1.0
-the egress clock-to-output arcs were up to 6.2 ps shorter in the views
-than in the layout, because their long port nets put the wire's
-resistance in front of the top's load (run record views-2); the buffers
-at the pins took that away.
+in sessions of their own and compares them with the routed layout.
+In run full-pass-10 it runs after the
+hand-off, which had not ended when these notes were written, so its
+result for release 1.3 is not given.
 
 The routed database is written by the router at database schema revision
 0.139, which OpenROAD 26Q2 (revision 0.129) cannot read. The DEF holds the
@@ -368,63 +339,51 @@ same layout for other tools.
 6.3 The 1 GHz grade
 -------------------
 
-The grade is the same RTL with the same die, pins, pin order, grid and
-port budgets in ns, laid out on its own for a 1.000 ns clock with 10 ps of
+The grade is the same RTL with the same pins, pin order, grid and port
+budgets in ns, laid out on its own for a 1.000 ns clock with 10 ps of
 hold uncertainty and a 100 ps transition limit (Sestriere-JHD slice:
-specification, section 11). It takes the slot of a 900 MHz slice in a 1
-GHz spine unchanged; its own check holds its die and every pin equal to
-the 900 MHz layout's. The figures below are those of the recording run
-full-pass-9; the release run of release 1.3 had not been made when they
-were written.
+specification, section 11). Its die is 409.104 x 164.700 um, from the
+core of the specification's outline, which the grade takes as given. Its
+own check holds its die and every pin equal to those of the steppings'
+layout. On the layouts of run full-pass-10 it fails on the die and on all
+431 signal pins, which lie 0.192 um east of the steppings' (section 1.1),
+and passes on the pin order (``make outline-check``). The grade and the
+steppings of release 1.3 therefore do not fit the same spine slot
+unchanged. The grade's sign-off gave ``SIGNOFF PASS jhd_slice_1g`` (run
+full-pass-10).
 
-.. table:: Clock-to-output at the pins of the grade: view / layout / largest difference (ps, run full-pass-9)
-
-   ==================================================  ======================  ======================  ======================
-   Group                                               SS                      TT                      FF
-   ==================================================  ======================  ======================  ======================
-   ``s_axis_tready``, ``s_axis_room``                  570.2 / 570.4 / 0.25    418.2 / 418.5 / 0.25    334.7 / 334.9 / 0.25
-   ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``  698.6 / 698.8 / 0.26    510.6 / 510.8 / 0.26    403.9 / 404.2 / 0.27
-   ``scan_out``                                        606.6 / 606.8 / 0.25    437.7 / 438.0 / 0.25    342.3 / 342.5 / 0.25
-   ==================================================  ======================  ======================  ======================
-
-.. table:: Hold at the input pins in the grade's views, from the clk pin (ps, run full-pass-9)
-
-   ==================================================  ======  ======  ======
-   Group                                               SS      TT      FF
-   ==================================================  ======  ======  ======
-   ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid``  234.8   188.4   163.4
-   ``m_axis_tready``                                   236.3   185.1   158.3
-   ``rst_n``                                           163.3   145.7   133.5
-   ``scan_in``                                         231.2   184.3   157.9
-   ==================================================  ======  ======  ======
+The clock-to-output and input hold figures of the grade's views are not
+given, for the reason of section 3.1.
 
 The hold slack that the grade leaves on its port paths at FF, by port
-group, was not measured in this run (``make hold-margin-report`` with the
-grade's folders); the sign-off's worst hold slack over all endpoints of the
-grade is +8.1 ps at FF with its 10 ps of uncertainty.
+group, was not measured for these notes (``make hold-margin-report`` with
+the grade's folders runs after the recording run). Its sign-off gives
++9.7 ps of hold at FF over every endpoint, port paths included, after
+its 10 ps of uncertainty, and +59.2 ps to an output port (``scan_out[2]``).
 
 The clock tree report gave the grade's nominal insertion delays below, from
-the ``clk`` pin. The sign-off's port register skew is 10.9, 9.5 and 10.6 ps
-at SS, TT and FF (bound 50 ps), and the worst clock net reaches 83.1 ps at
-SS.
+the ``clk`` pin. The sign-off's port register skew is 17.1, 11.1 and 8.0 ps
+at SS, TT and FF (bound 50.0 ps), and the worst clock net reaches 85.2 ps
+at SS.
 
-.. table:: Clock insertion delay of the grade (ps, run full-pass-9)
+.. table:: Clock insertion delay of the grade (ps, run full-pass-10)
 
    ==============  ======  ======================  ======================  ======================
    Sinks           Count   SS least / mean / most  TT least / mean / most  FF least / mean / most
    ==============  ======  ======================  ======================  ======================
-   registers       28,915  370.6 / 384.6 / 420.2   272.3 / 285.7 / 309.9   215.2 / 230.5 / 250.8
-   port registers  412     372.3 / 382.1 / 390.7   275.5 / 285.4 / 293.5   221.0 / 231.8 / 239.9
-   memories        16      407.1 / 420.5 / 431.4   301.5 / 311.9 / 319.3   239.7 / 251.3 / 258.5
+   registers       28,843  387.8 / 408.1 / 441.2   292.4 / 305.5 / 332.3   236.6 / 247.8 / 271.9
+   port registers  412     390.8 / 405.3 / 411.9   294.2 / 304.6 / 310.7   239.6 / 248.1 / 254.4
+   memories        16      408.9 / 421.2 / 432.6   307.6 / 315.1 / 325.3   250.8 / 255.3 / 264.2
    ==============  ======  ======================  ======================  ======================
 
-The grade takes 64.74 mW per slice at TT on the workload run at 1.000 ns
-(``make power-classes`` with the grade's sign-off folder and limits):
-39.61 mW in the memories, 28.56 mW of it the fixed figures of the grade's
-limits, 12.59 mW in the registers, 7.10 mW in the clock tree and 5.44 mW
-in all other cells. Sixteen slices take 1,035.9 mW. Its static IR drop is
-0.41% on VDD and 0.39% on VSS. The figures are estimates, for the reasons
-of section 7.
+The grade takes 63.52 mW per slice at TT on the workload run at 1.000
+ns, and sixteen slices take 1,016.3 mW. The sign-off splits it into
+39.61 mW in the memories, 12.53 mW in the sequential cells,
+6.91 mW in the clock network and 4.46 mW in the combinational
+cells. Of the memories' share, 28.56 mW is the fixed figure of the
+grade's limits. The figures are estimates, for the reasons of section 7,
+and the split by cell class (``make power-classes``) was not run for
+these notes.
 
 7. Power
 ========
@@ -448,24 +407,24 @@ memories are joined to it by the M5 straps that cross them.
 
 Each rail has 38 M7 straps, which are its supply pins in the abstract.
 Each VSS strap has a VDD strap 1.216 um to its east, centre to centre, and
-the straps run the height of the core. In the layouts of runs full-pass-5
-and full-pass-6 (the grid is built before placement and did not change)
+the straps run the height of the core. In every layout of run full-pass-10
 the VSS straps are centred from x = 2.080 to 401.680 um and the VDD straps
 from x = 3.296 to 402.896 um. The block's grid stops at M7 and has no
-shape on M8 or M9 (run full-pass-6 found no wire above M7). The top's M8
-and M9 grid can therefore run over the whole block, and its M8 straps
-connect to the block where they cross the M7 straps.
+shape on M8 or M9, and the sign-off found no wire above M7 (run
+full-pass-10). The top's M8 and M9 grid can therefore run over the whole
+block, and its M8 straps connect to the block where they cross the M7
+straps.
 
-The block takes 57.11 mW at TT on the workload run in either stepping,
-against 90.21 mW in release 1.1 (run full-pass-8). Of that, 35.75 mW is
-in the memories, 25.60 mW of it the fixed figure that the specification's
-limits give each memory whether it is used or not, and 7.98 mW their clock
-pins, which now toggle only in cycles with an access. The rest is 11.14 mW
-in the registers, 6.07 mW in the clock tree and 4.15 mW in all other
-cells. The figures are estimates, since the memories' power is only what
-their typical Liberty and the limits state, and the activity has no
-glitches (section 9). The split by class is in the run record power-1 and
-``make power-classes``.
+The block takes 57.34 mW at TT on the workload run in either stepping,
+and sixteen slices take 917.4 mW (run full-pass-10). The sign-off splits
+it into 35.76 mW in the memories, 11.18 mW in the sequential cells,
+6.47 mW in the clock network and 3.94 mW in the combinational cells. Of
+the memories' share, 25.60 mW is the fixed figure that the specification's
+limits give each memory whether it is used or not. The figures are
+estimates, since the memories' power is only what their typical Liberty
+and the limits state, and the activity has no glitches (section 9). The
+split by cell class and memory clock pin (``make power-classes``) was not
+run on the layouts of release 1.3 for these notes.
 
 The static IR drop limit of 2% per rail is shared between the top's grid
 and the block's, since the two drops add. The block's share is its
@@ -474,16 +433,21 @@ workload run at TT, with an ideal supply at each M7 strap. The figure
 holds only if the top's grid feeds every one of the 38 straps of each
 rail.
 
-.. table:: Static IR drop of the block and the share left to the top level (run full-pass-8)
+.. table:: Static IR drop of the block and the share left to the top level (run full-pass-10)
 
-   ========  ====  ==========  ===============
-   Stepping  Rail  Block       Left to the top
-   ========  ====  ==========  ===============
-   first     VDD   0.40%       1.60%
-   first     VSS   0.34%       1.66%
-   second    VDD   0.40%       1.60%
-   second    VSS   0.34%       1.66%
-   ========  ====  ==========  ===============
+   ==============  ====  ==========  ===============
+   Configuration   Rail  Block       Left to the top
+   ==============  ====  ==========  ===============
+   first           VDD   0.37%       1.63%
+   first           VSS   0.33%       1.67%
+   second          VDD   0.37%       1.63%
+   second          VSS   0.33%       1.67%
+   grade           VDD   0.71%       1.29%
+   grade           VSS   0.39%       1.61%
+   ==============  ====  ==========  ===============
+
+The grade's worst VDD drop lies at a clock leaf buffer (4.98 mV at
+``clkbuf_leaf_44_clk``).
 
 8. Scan
 =======
@@ -500,22 +464,24 @@ chain order can be traced from the hand-off netlist, and the scan shift
 check writes it one flop a line (chain, position and instance). The chains
 are listed below.
 
-.. table:: Scan chains (run full-pass-8)
+.. table:: Scan chains of the steppings (run full-pass-10)
 
    ==========  ========  ===========================================
    Chains      Flops     Note
    ==========  ========  ===========================================
-   0, 1, 3,    3,614     the stitch splits the flops in order, so
+   0, 1, 3,    3,605     the stitch splits the flops in order, so
    4, 6                  chains 2, 5 and 7 take one flop more
-   2, 5, 7     3,615
-   all eight   28,915    each shift repeats its pattern at the traced
+   2, 5, 7     3,606
+   all eight   28,843    each shift repeats its pattern at the traced
                          length
    ==========  ========  ===========================================
 
-The second stepping has the same 28,915 scan flops on eight chains, and its
-scan shift check passed (run release-1.2). The constraints of the scan
-ports in both modes are given below. The scan data budgets leave a fifth
-of the period to the tester. ``scan_en`` changes only between shift and
+The second stepping has the same 28,843 scan flops on the same eight
+chains, and its scan shift check passed (run full-pass-10). The grade's
+chains have the same lengths, as traced from its netlist, and its scan
+shift check passed (run full-pass-10). The constraints of the scan ports in both
+modes are given below. The scan data budgets leave a fifth of the period
+to the tester. ``scan_en`` changes only between shift and
 capture, tester cycles apart, so its tree to every scan flop takes the
 whole period.
 
@@ -532,34 +498,39 @@ whole period.
    ``scan_en`` input delay             0 ps            0 ps
    ==================================  ==============  ==============
 
-The setup uncertainty is 33 ps in both modes, and the hold uncertainty is
-that of the stepping. The shift slack of each stepping is given below.
+The grade's function period is 1.000 ns, and its scan budgets in function
+mode stay 222 ps. The setup uncertainty is 33 ps in both modes, and the
+hold uncertainty is that of the configuration. The shift slack of each
+configuration is given below.
 
-.. table:: Slack in shift mode (ps)
+.. table:: Slack in shift mode (ps, run full-pass-10)
 
-   ========  ==========  =========  ===========
-   Stepping  Setup, SS   Hold, FF   Run
-   ========  ==========  =========  ===========
-   first     +7,698.5    +8.0       full-pass-8
-   second    +7,697.3    +7.6       full-pass-8
-   ========  ==========  =========  ===========
+   =============  ==========  =========
+   Configuration  Setup, SS   Hold, FF
+   =============  ==========  =========
+   first          +7,693.0    +10.8
+   second         +7,693.0    +7.6
+   grade          +7,640.6    +9.7
+   =============  ==========  =========
 
 9. What was not checked
 =======================
 
 The sign-off and the project's checks leave the items below unchecked or
-only sampled. Each stands for both steppings unless the table says
-otherwise.
+only sampled. Each stands for all three configurations unless the table
+says otherwise.
 
-.. table:: Checks left out or sampled (run full-pass-8)
+.. table:: Checks left out or sampled (run full-pass-10)
 
    =====================  ===========================================================
    Item                   What was not checked
    =====================  ===========================================================
    DRC                    The deck ran on 140 of the die's 697 windows as the
                           sign-off draws them, so the die has not been checked whole.
-                          Markers in 12 rules that stock blocks break too (65,893 in
-                          either stepping) are not judged.
+                          Markers in rules that stock blocks break too are not
+                          judged (65,030 in 12 rules in the first stepping,
+                          65,036 in 12 in the second and 65,959 in 11 in the
+                          grade).
    LVS                    Metal and vias are traced to the cells' pins and no device
                           is extracted.
    memories               The memories are black boxes in DRC, LVS and power, and
@@ -567,10 +538,16 @@ otherwise.
    antenna                The kit has no antenna rules, so the sign-off judges none.
    equivalence            The routed netlists are proved equal to the RTL with
                           ``scan_en`` at 0 only, and the scan outputs are left out.
-                          The sign-off's comparison rests 3 registers' next states
-                          of either stepping on 20,000 random cycles; the
-                          project's own proof of the routed netlists covers them
-                          (runs release-1, full-pass-6 and release-1.2).
+                          The sign-off proves every compare point of the first
+                          stepping. It rests one register's next state of the
+                          second stepping (``u_ingress.claim_end[0][10]``) and
+                          two of the grade (``claim_end[0][10]`` and ``[1][10]``)
+                          on 20,000 random cycles. The project's own proof of
+                          the second stepping's routed netlist covers them for
+                          that stepping (``make eco``). The same proof for the
+                          first stepping and the grade (``make routed-equiv``)
+                          runs after the recording run and had not ended when
+                          these notes were written.
    power and IR drop      Activity comes from a simulation without cell delays, so
                           glitch power is not counted. The drop is static only, and
                           current density is not judged.
