@@ -97,19 +97,21 @@ export JHD_PORT_NET_SPAN     = 8
 export JHD_PORT_BUFFER       = BUFx6f_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline is fixed at the specification's core (section 8), so that every
+# release and the grade fit the same spine slot with the same pins. The
+# floorplan's own sizing from the synthesized area is reported, not used.
+export JHD_CORE_SIZE = 406.944 162.540
+
+# ------------------------------------------------------------------------------
 # The 1 GHz grade
 # ------------------------------------------------------------------------------
 
 # The grade's transition limit is 100 ps from its first layout, so slew is
 # repaired 10% inside it, to 90 ps, as the late change does for the second
 # 900 MHz stepping.
-#
-# The grade fits the 900 MHz slice's spine slot, so it takes that slice's core
-# (406.512 x 162.540 um, sized by the 900 MHz floorplan from its synthesized
-# area at 50%) instead of sizing one from its own netlist, whose area
-# differs. The figure must follow the 900 MHz layout whenever its netlist
-# changes; make outline-check compares the layouts' die and pins.
 ifeq ($(JHD_GRADE),1g)
-export SLEW_MARGIN   = 10
-export JHD_CORE_SIZE = 406.512 162.540
+export SLEW_MARGIN = 10
 endif

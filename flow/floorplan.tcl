@@ -38,9 +38,10 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {$height_step * round(sqrt($core_area / $aspect) / $height_step)}]
 set core_width  [expr {$width_step * round($core_area / $core_height / $width_step)}]
 
-# A configuration that must fit the slice's spine slot takes the 900 MHz
-# slice's core as it is (JHD_CORE_SIZE, width and height in um), whatever its
-# own netlist's area; the grade's outline check compares the two layouts.
+# Every configuration takes the specification's core as it is
+# (JHD_CORE_SIZE, width and height in um), whatever its own netlist's area,
+# so that it fits the slice's spine slot; the grade's outline check compares
+# the two layouts.
 if {[info exists ::env(JHD_CORE_SIZE)] && $::env(JHD_CORE_SIZE) ne ""} {
     lassign $::env(JHD_CORE_SIZE) core_width core_height
     puts [format "Floorplan: core taken as given, %.3f x %.3f um" $core_width $core_height]
