@@ -407,15 +407,15 @@ much setup. Section 9 gives the arrivals as built.
 
 .. table:: Memory enables
 
-   ============================  ===========================================  ===================
+   ============================  ===========================================  ====================
    Memory                        Enable (``ce``)                              Source
-   ============================  ===========================================  ===================
+   ============================  ===========================================  ====================
    data banks                    ``access_ce`` of the bank                    register
-   skim and lane tables          stage A request of the current context, or  state, window and
+   skim and lane tables          stage A request of the current context, or   state, window and
                                  a table write                                checkpoint registers
    checkpoint index              index write, or a read issued for a ring     pointer registers
    reorder buffer                a read for the egress, or a staged write     store registers
-   ============================  ===========================================  ===================
+   ============================  ===========================================  ====================
 
 The following cases hold by construction, and the bench and its white-box
 checks exercise each.
@@ -500,10 +500,13 @@ slack (run record place-lanes3).
 8. Floorplan
 ============
 
-The outline follows from the synthesized area at 50% starting
+The outline was derived from the synthesized area at 50% starting
 utilization and an aspect ratio of 2.5. At ``LANES`` = 3 the standard
-cells take 14,501 um2 and the sixteen macros 18,561 um2, so the core is
-66,124 um2.
+cells took 14,501 um2 and the sixteen macros 18,561 um2, so the core is
+66,124 um2. The outline is now fixed: every configuration takes the core
+below as given (``JHD_CORE_SIZE`` in the flow settings), so a change of
+the netlist's area moves neither the die nor the pins. The floorplan
+still reports the core area that its own sizing would give.
 
 .. table:: Outline
 
@@ -889,8 +892,8 @@ The port budgets are those of the 900 MHz slice in ns (500, 555, 445 and
 500 ps outside the slice), since the spine's wires and registers keep
 their delays, so the slice's own share of each port path is 111 ps
 shorter. For the same reason the scan data keep the 900 MHz slice's
-222 ps outside in function mode, a fifth of its period, and 2 ns in shift. The grade takes the 900 MHz slice's core (406.944 x 162.540 um,
-section 8) as given instead of sizing one from its own netlist, and its own
+222 ps outside in function mode, a fifth of its period, and 2 ns in shift. The grade takes the slice's fixed core (406.944 x 162.540 um,
+section 8), as the 900 MHz steppings do, and its own
 check (``make outline-check``) holds its die, its pins and their order equal
 to the 900 MHz layout's, since the die area goal of the limits holds only a
 maximum.

@@ -10,8 +10,7 @@ Each run that decided something has a record in this folder, named by its
 date and run name. ``signoff.csv`` is generated: ``signoff run
 signoff/jhd_slice.toml --record`` writes the main figures of a whole
 sign-off run there, and later runs must stay within 2% of them. It was
-last written by run full-pass-9 (commits 89cf16d and, for the 1 GHz
-grade, 7f919d1). The table
+last written by run full-pass-10 (commit 704c5b8). The table
 below gives the stage each run reached and its main figures. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) unless a record says otherwise;
 a dash means the stage did not produce the figure.
@@ -86,6 +85,10 @@ a dash means the stage did not produce the figure.
    grt-estimate-1   eece920  GDS, slack, electrical   +28.4     0         +10.3  53        0    18,809
    grade-1          656e399  GDS, slack, electrical   +45.6     0         +9.2   177       0    19,783
    full-pass-9      89cf16d  GDS, SIGNOFF PASS x3     +28.4     0         +7.6   53        0    18,809
+   port-faults-1    704c5b8  bench, 17 runs; slack    +38.0     0         +10.2  --        --   --
+   full-pass-10     704c5b8  GDS, SIGNOFF PASS x3     +57.2     0         +7.6   42        0    18,784
+   full-pass-10     704c5b8  grade, outline FAIL      +29.5     0         +9.7   --        0    19,844
+   outline-fix-1    6a4ec86  GDS, outline, slack      @@        @@        @@     @@        --   @@
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -187,3 +190,11 @@ sign-off's timing groups on both steppings; its area is in its record.
 Run release-1.2 rebuilt the layouts of run full-pass-8 bit for bit on a
 clean clone of commit dbca2bf, the commit that holds full-pass-8's record,
 and is release 1.2.
+
+Run port-faults-1's bench figures are of commit 704c5b8; its slack and
+hold are those of its trial layout of an earlier version of the mends (its
+record). Run full-pass-10's first row gives the first stepping's setup,
+the second stepping's hold and the first stepping's overflow and area; its
+second row is the grade. Run outline-fix-1 laid out the slice and the grade
+on commit 6a4ec86 and ran the outline check and the sign-off's slack and
+electrical groups on both.
