@@ -88,7 +88,7 @@ a dash means the stage did not produce the figure.
    port-faults-1    704c5b8  bench, 17 runs; slack    +38.0     0         +10.2  --        --   --
    full-pass-10     704c5b8  GDS, SIGNOFF PASS x3     +57.2     0         +7.6   42        0    18,784
    full-pass-10     704c5b8  grade, outline FAIL      +29.5     0         +9.7   --        0    19,844
-   outline-fix-1    6a4ec86  GDS, outline, slack      @@        @@        @@     @@        --   @@
+   outline-fix-1    6a4ec86  GDS, outline, slack      +70.8     0         +11.2  65        --   --
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
