@@ -10,7 +10,7 @@ Each run that decided something has a record in this folder, named by its
 date and run name. ``signoff.csv`` is generated: ``signoff run
 signoff/jhd_slice.toml --record`` writes the main figures of a whole
 sign-off run there, and later runs must stay within 2% of them. It was
-last written by run full-pass-10 (commit 704c5b8). The table
+last written by run full-pass-11 (commit ecfa981). The table
 below gives the stage each run reached and its main figures. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) unless a record says otherwise;
 a dash means the stage did not produce the figure.
@@ -89,6 +89,8 @@ a dash means the stage did not produce the figure.
    full-pass-10     704c5b8  GDS, SIGNOFF PASS x3     +57.2     0         +7.6   42        0    18,784
    full-pass-10     704c5b8  grade, outline FAIL      +29.5     0         +9.7   --        0    19,844
    outline-fix-1    6a4ec86  GDS, outline, slack      +70.8     0         +11.2  65        --   --
+   full-pass-11     ecfa981  GDS, SIGNOFF PASS x3     +70.8     0         +7.1   65        0    18,777
+   full-pass-11     ecfa981  grade, SIGNOFF PASS      +29.5     0         +9.7   165       0    19,844
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -198,3 +200,9 @@ the second stepping's hold and the first stepping's overflow and area; its
 second row is the grade. Run outline-fix-1 laid out the slice and the grade
 on commit 6a4ec86 and ran the outline check and the sign-off's slack and
 electrical groups on both.
+
+Run full-pass-11 is the recording run of release 1.3 on a clean clone of
+commit ecfa981, with the hand-off, the views' read-back and the routed
+equivalence proofs in the same checkout. Its first row gives the first
+stepping's setup, the second stepping's hold and the first stepping's
+overflow and area; its second row is the grade.
