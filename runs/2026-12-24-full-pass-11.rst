@@ -190,18 +190,32 @@ Release bars
 
 After the record was committed (1c14c8d, the release commit with the new
 ``runs/signoff.csv`` only), the sign-off was started under its release
-bars on the same layouts, one configuration at a time in a clone of
-1c14c8d (``signoff run signoff/NAME.toml --release``, its own ``--out``).
-The first stepping's and the second stepping's runs were started beside
-the hand-off and the read-back, and the machine's memory limit stopped
-each sign-off process before its verdict (the kernel's out-of-memory
-killer, at 11.5 and 17.3 GB), after 18 and 8 groups had passed. Those
-two were not run again in this session. @@RB1G@@
+bars on the same layouts in a clone of 1c14c8d whose ``build/`` is this
+run's (``signoff run signoff/NAME.toml --release``, each with its own
+``--out``).
+
+.. code-block:: text
+
+   SIGNOFF PASS jhd_slice_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jhd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jhd_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+
+All three passed under the release bars, their figures within 2% of the
+record. The grade's ran beside the end of the read-back, the routed proofs
+and a local CI run; the first stepping's and then the second stepping's
+ran alone on the machine. The first runs of the first and the second stepping were started
+beside the hand-off and the read-back, and the machine's memory limit
+stopped each sign-off process before its verdict (the kernel's
+out-of-memory killer, at 11.5 and 17.3 GB), after 18 and 8 groups had
+passed. The second stepping's was then run again alone and passed, so all
+three configurations of commit 1c14c8d pass under the release bars.
 
 Not checked
 ===========
 
-The steppings' sign-off under the release bars has no verdict (see
-Release bars). DRC judges the windows that the sign-off samples, with the
+DRC judges the windows that the sign-off samples, with the
 stock markers unjudged, LVS extracts no device, and the memories have
 typical timing views only.

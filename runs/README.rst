@@ -206,3 +206,5 @@ commit ecfa981, with the hand-off, the views' read-back and the routed
 equivalence proofs in the same checkout. Its first row gives the first
 stepping's setup, the second stepping's hold and the first stepping's
 overflow and area; its second row is the grade.
+On its layouts and the record of commit 1c14c8d, all three configurations
+also give SIGNOFF PASS under the sign-off's release bars (its record).
