@@ -33,6 +33,7 @@ module jhd_bit_source (
   output logic         window_ready,
   output logic [4:0]   write_byte,
   output logic [19:0]  pointer_position,
+  output logic [19:0]  restart_position,
 
   // Limit: restart marker, foreign marker or end of data
   output logic         limit_valid,
@@ -228,7 +229,7 @@ module jhd_bit_source (
   logic         after_mark;
   logic [4:0]   clean_write;
   logic [7:0]   clean_data [16];
-  logic [13:0]  clean_pos  [16];
+  logic [19:0]  clean_pos  [16];
   logic [19:0]  segment_start;
   logic [19:0]  read_position;
 
@@ -312,6 +313,8 @@ module jhd_bit_source (
           stop        = 1'b1;
           stop_marker = raw[i][7:3] == 5'b11010;
           stop_number = raw[i][2:0];
+        end else begin
+          start_next  = byte_pos;
         end
         if (emit[i]) begin
           start_next = byte_pos + 20'd1;
@@ -340,12 +343,12 @@ module jhd_bit_source (
       for (int i = 0; i < 4; i++) begin
         if (parse && emit[i] && emit_slot[i] == 4'(s)) begin
           clean_data[s] <= emit_data[i];
-          clean_pos[s]  <= emit_pos[i][13:0];
+          clean_pos[s]  <= emit_pos[i];
         end
       end
       if (fill_ones && (4'(s) - clean_write[3:0]) < 4'd4) begin
         clean_data[s] <= 8'hff;
-        clean_pos[s]  <= segment_start[13:0];
+        clean_pos[s]  <= segment_start;
       end
     end
   end
@@ -412,7 +415,6 @@ module jhd_bit_source (
   // ===========================================================================
 
   logic [39:0] span;
-  logic [13:0] low_position;
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -424,10 +426,12 @@ module jhd_bit_source (
   assign window_ready     = {used, 3'b000} >= 8'd27 + {5'd0, bit_pointer[2:0]};
   assign write_byte       = clean_write;
 
-  // Stored positions keep 14 bits, the rest follows from the read position
-  // because no clean byte lies 16 KB or more behind it.
-  assign low_position     = clean_pos[bit_pointer[6:3]];
+  // A clean byte's position is its own byte, or the 0xFF before it for a
+  // stuffed 0xFF, so a fill byte is never counted as part of a data byte.
+  // Parsing from the restart position with no 0xFF pending gives the clean
+  // bytes still to come, and it moves through fill bytes as they are read.
   assign read_position    = {head_word, read_byte};
-  assign pointer_position = read_position - {6'd0, read_position[13:0] - low_position};
+  assign pointer_position = clean_pos[bit_pointer[6:3]];
+  assign restart_position = segment_start;
 
 endmodule

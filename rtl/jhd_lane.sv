@@ -224,6 +224,7 @@ module jhd_lane (
   logic        window_ready;
   logic [4:0]  write_byte;
   logic [19:0] pointer_position;
+  logic [19:0] restart_position;
   logic        limit_valid;
   logic        limit_marker;
   logic [2:0]  limit_number;
@@ -256,6 +257,7 @@ module jhd_lane (
     .window_ready     (window_ready),
     .write_byte       (write_byte),
     .pointer_position (pointer_position),
+    .restart_position (restart_position),
     .limit_valid      (limit_valid),
     .limit_marker     (limit_marker),
     .limit_number     (limit_number),
@@ -296,8 +298,26 @@ module jhd_lane (
   logic [7:0]  a_index;
   logic        a_request;
   logic        a_issue;
+  logic        a_probe_request;
+  logic        a_probe;
   logic [7:0]  a_room;
   logic        ab_valid;
+  logic        ab_probe;
+
+  // A probe looks up a symbol while the window is short, and a symbol that
+  // fits in the clean bits then issues without a full window. A lane can
+  // then finish a subsegment that ends in front of a long fill run while
+  // the next one waits for the ring to refill.
+  logic [4:0]  used_bytes;
+  logic [7:0]  used_bits;
+  logic        probe_fits;
+  logic        probe_short;
+  logic [4:0]  probe_byte;
+  logic        probe_waiting;
+
+  assign used_bytes    = write_byte - bit_pointer[7:3];
+  assign used_bits     = {used_bytes, 3'b000} - {5'd0, bit_pointer[2:0]};
+  assign probe_waiting = probe_short && probe_byte == write_byte;
 
   assign a_table = {ring, table_select};
 
@@ -309,13 +329,18 @@ module jhd_lane (
     .index  (a_index)
   );
 
-  assign a_request  = state == RUN && window_ready && !ab_valid && fill_ok;
-  assign a_issue    = a_request && !tbl_sym_valid;
-  assign macro_ce   = a_request || tbl_sym_valid;
+  assign a_request       = state == RUN && (window_ready || probe_fits) && !ab_valid && fill_ok;
+  assign a_issue         = a_request && !tbl_sym_valid;
+  assign a_probe_request = state == RUN && !window_ready && !probe_fits && !probe_waiting &&
+                           used_bytes != 5'd0 && !ab_valid && !ab_probe;
+  assign a_probe         = a_probe_request && !tbl_sym_valid;
+  assign macro_ce        = a_request || a_probe_request || tbl_sym_valid;
   assign macro_addr = tbl_sym_valid ? tbl_sym_addr : {a_table, a_index[7:3]};
   assign a_room     = {limit_byte, 3'b000} - bit_pointer;
 
   // A to B registers
+  logic [7:0]  ab_bits;
+  logic [4:0]  ab_write;
   logic        ab_found;
   logic [2:0]  ab_low;
   logic [7:0]  ab_pointer;
@@ -328,12 +353,16 @@ module jhd_lane (
   always_ff @(posedge clk) begin
     if (reset) begin
       ab_valid <= 1'b0;
+      ab_probe <= 1'b0;
     end else begin
       ab_valid <= a_issue;
+      ab_probe <= a_probe;
     end
   end
 
   always_ff @(posedge clk) begin
+    ab_bits    <= used_bits;
+    ab_write   <= write_byte;
     ab_found   <= a_found;
     ab_low     <= a_index[2:0];
     ab_pointer <= bit_pointer + {3'd0, a_length};
@@ -386,6 +415,22 @@ module jhd_lane (
   assign b_close      = b_block_end || b_error;
   assign b_mcu_end    = b_close && last_block;
   assign b_sub_end    = b_mcu_end && last_mcu;
+
+  // Probe result
+  logic b_fits;
+
+  assign b_fits = ab_found && {3'd0, ab_length} + {4'd0, b_size} <= ab_bits;
+
+  always_ff @(posedge clk) begin
+    if (reset || state != RUN || a_issue) begin
+      probe_fits  <= 1'b0;
+      probe_short <= 1'b0;
+    end else if (ab_probe) begin
+      probe_fits  <= b_fits;
+      probe_short <= !b_fits;
+      probe_byte  <= ab_write;
+    end
+  end
 
   // B to C registers
   logic        bc_valid;
@@ -697,6 +742,6 @@ module jhd_lane (
   end
 
   logic unused;
-  assign unused = ^{sub_first_block, pointer_position};
+  assign unused = ^{sub_first_block, pointer_position, restart_position};
 
 endmodule

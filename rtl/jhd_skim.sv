@@ -143,6 +143,7 @@ module jhd_skim (
   logic [1:0] checkpoint_due;
   logic [1:0] tail_needed;
   logic [1:0] hold_follow;
+  logic [15:0] hold_next [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -171,6 +172,7 @@ module jhd_skim (
   logic [1:0]  window_ready;
   logic [4:0]  write_byte       [2];
   logic [19:0] pointer_position [2];
+  logic [19:0] restart_position [2];
   logic [1:0]  limit_valid;
   logic [1:0]  limit_marker;
   logic [2:0]  limit_number     [2];
@@ -205,6 +207,7 @@ module jhd_skim (
       .window_ready     (window_ready[r]),
       .write_byte       (write_byte[r]),
       .pointer_position (pointer_position[r]),
+      .restart_position (restart_position[r]),
       .limit_valid      (limit_valid[r]),
       .limit_marker     (limit_marker[r]),
       .limit_number     (limit_number[r]),
@@ -219,9 +222,31 @@ module jhd_skim (
     assign unused_source = ^{stream_word, spare_valid, spare_word};
   end
 
+  // Clean bits ahead of the pointer
+  logic [4:0] used_bytes [2];
+  logic [7:0] used_bits  [2];
+  logic [1:0] no_bits;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      used_bytes[r] = write_byte[r] - bit_pointer[r][7:3];
+      used_bits[r]  = {used_bytes[r], 3'b000} - {5'd0, bit_pointer[r][2:0]};
+      no_bits[r]    = used_bytes[r] == 5'd0;
+    end
+  end
+
   // ===========================================================================
   // Stage A: length, index and table address
   // ===========================================================================
+
+  // A probe looks up a symbol while the window is short. A symbol that fits
+  // in the clean bits then issues without a full window. One that does not
+  // fit ends past them, so no checkpoint can start before the restart
+  // position until more clean bytes arrive.
+  logic [1:0]  probe_fits;
+  logic [1:0]  probe_short;
+  logic [4:0]  probe_byte [2];
+  logic [1:0]  probe_waiting;
 
   logic        phase;
   logic [26:0] a_window;
@@ -231,6 +256,8 @@ module jhd_skim (
   logic [7:0]  a_index;
   logic        a_request;
   logic        a_issue;
+  logic        a_probe_request;
+  logic        a_probe;
   logic [7:0]  a_room;
 
   always_ff @(posedge clk) begin
@@ -252,17 +279,28 @@ module jhd_skim (
     .index  (a_index)
   );
 
-  // The checkpoint of a subsegment is taken with the first symbol's
-  // stage A, so it costs no cycle while the context's entry register is free.
-  assign a_request  = state[phase] == RUN && window_ready[phase] &&
-                      !(checkpoint_next[phase] && entry_valid[phase]);
-  assign a_issue    = a_request && !tbl_sym_valid;
-  assign macro_ce   = a_request || tbl_sym_valid;
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      probe_waiting[r] = probe_short[r] && probe_byte[r] == write_byte[r];
+    end
+  end
+
+  assign a_request       = state[phase] == RUN && (window_ready[phase] || probe_fits[phase]) &&
+                           !(checkpoint_next[phase] && entry_valid[phase]);
+  assign a_issue         = a_request && !tbl_sym_valid;
+  assign a_probe_request = state[phase] == RUN && !window_ready[phase] && !probe_fits[phase] &&
+                           !probe_waiting[phase] && !no_bits[phase] &&
+                           !(checkpoint_next[phase] && entry_valid[phase]);
+  assign a_probe         = a_probe_request && !tbl_sym_valid;
+  assign macro_ce        = a_request || a_probe_request || tbl_sym_valid;
   assign macro_addr = tbl_sym_valid ? tbl_sym_addr : {a_table, a_index[7:3]};
   assign a_room     = {limit_byte[phase], 3'b000} - bit_pointer[phase];
 
   // A to B registers
   logic        ab_valid;
+  logic        ab_probe;
+  logic [7:0]  ab_bits;
+  logic [4:0]  ab_write;
   logic        ab_context;
   logic        ab_found;
   logic [2:0]  ab_low;
@@ -276,13 +314,17 @@ module jhd_skim (
   always_ff @(posedge clk) begin
     if (reset) begin
       ab_valid <= 1'b0;
+      ab_probe <= 1'b0;
     end else begin
       ab_valid <= a_issue;
+      ab_probe <= a_probe;
     end
   end
 
   always_ff @(posedge clk) begin
     ab_context <= phase;
+    ab_bits    <= used_bits[phase];
+    ab_write   <= write_byte[phase];
     ab_found   <= a_found;
     ab_low     <= a_index[2:0];
     ab_pointer <= bit_pointer[phase] + {3'd0, a_length};
@@ -330,6 +372,24 @@ module jhd_skim (
   assign b_bits       = 11'((ab_window << ab_length) >> 16);
   assign b_mcu_end    = b_block_end && last_block[ab_context];
 
+  // Probe result
+  logic b_fits;
+
+  assign b_fits = ab_found && {3'd0, ab_length} + {4'd0, b_size} <= ab_bits;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (reset || state[r] != RUN || (a_issue && phase == 1'(r))) begin
+        probe_fits[r]  <= 1'b0;
+        probe_short[r] <= 1'b0;
+      end else if (ab_probe && ab_context == 1'(r)) begin
+        probe_fits[r]  <= b_fits;
+        probe_short[r] <= !b_fits;
+        probe_byte[r]  <= ab_write;
+      end
+    end
+  end
+
   // B to C registers
   logic        bc_valid;
   logic        bc_context;
@@ -368,14 +428,20 @@ module jhd_skim (
   // Checkpoint entries
   // ===========================================================================
 
-  logic [1:0] take_checkpoint;
-  logic [1:0] take_tail;
-  logic       output_select;
+  // A checkpoint starts at the pointer, or at the restart position while no
+  // clean byte is left. It is taken in the context's turn once the entry
+  // register is free, so it never waits for a full window.
+  logic [1:0]  take_checkpoint;
+  logic [1:0]  take_tail;
+  logic [19:0] checkpoint_position [2];
+  logic        output_select;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      take_checkpoint[r] = a_issue && phase == 1'(r) && checkpoint_next[r];
-      take_tail[r]       = state[r] == TAIL && !entry_valid[r];
+      take_checkpoint[r]     = state[r] == RUN && phase == 1'(r) && checkpoint_next[r] &&
+                               !entry_valid[r];
+      take_tail[r]           = state[r] == TAIL && !entry_valid[r];
+      checkpoint_position[r] = no_bits[r] ? restart_position[r] : pointer_position[r];
     end
   end
 
@@ -396,10 +462,10 @@ module jhd_skim (
       if (take_tail[r]) begin
         entry_data[r] <= {2'b01, 62'd0};
       end else if (take_checkpoint[r]) begin
-        entry_data[r] <= {pointer_position[r][14], 1'b0,
+        entry_data[r] <= {checkpoint_position[r][14], 1'b0,
                           predictor[r][3], predictor[r][2], predictor[r][1],
                           predictor[r][0], 1'b0, bit_pointer[r][2:0],
-                          pointer_position[r][13:0]};
+                          checkpoint_position[r][13:0]};
       end
     end
   end
@@ -543,8 +609,10 @@ module jhd_skim (
       if (take_checkpoint[r] && !reset) begin
         sub_left[r] <= layout_interval[r];
       end
-      if (take_checkpoint[r] || hold_follow[r]) begin
-        hold_word[r] <= pointer_position[r][19:4];
+      if (take_checkpoint[r]) begin
+        hold_word[r] <= checkpoint_position[r][19:4];
+      end else if (hold_follow[r]) begin
+        hold_word[r] <= hold_next[r];
       end
     end
   end
@@ -583,15 +651,26 @@ module jhd_skim (
   // Holders and discard
   // ===========================================================================
 
-  // The holder is the subsegment's start word until the index has taken its
-  // checkpoint entry. It then follows the word of the next bit, and stops
-  // once the next checkpoint is due, since that checkpoint starts there.
-  // It moves in stage B, whose pointer was issued with a ready window, so
-  // the enable comes from registers and adds no load to the window check.
+  // The holder is the checkpoint's start word until the index has taken the
+  // entry. It then follows the earliest word where the next checkpoint can
+  // start, and stops once that checkpoint is due. That word is the symbol's
+  // in its stage B, and the restart position's while the next symbol ends
+  // past the clean bits or no clean bit is left, or while a marker is
+  // sought. The restart position moves through fill bytes, so the ring
+  // refills behind a fill run of any length. The holder never moves back.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      hold_follow[r] = ab_valid && ab_context == 1'(r) && state[r] == RUN &&
-                       !checkpoint_next[r] && !entry_valid[r];
+      logic        stage_b;
+      logic        stalled;
+      logic [15:0] ahead;
+      stage_b      = ab_valid && ab_context == 1'(r);
+      stalled      = state[r] == MARKER ||
+                     (state[r] == RUN && (probe_waiting[r] || no_bits[r]));
+      hold_next[r] = stalled ? restart_position[r][19:4] : pointer_position[r][19:4];
+      ahead        = hold_next[r] - hold_word[r];
+      hold_follow[r] = (stalled || (state[r] == RUN && stage_b)) &&
+                       (state[r] == MARKER || !checkpoint_next[r]) && !entry_valid[r] &&
+                       ahead != 16'd0 && !ahead[15];
     end
   end
 
@@ -605,14 +684,14 @@ module jhd_skim (
   end
 
   // Holder check
-  // A holder past the word of the next bit could let the writer overwrite
-  // the start of the next subsegment before its checkpoint is written.
+  // A holder past a checkpoint's start word lets the writer overwrite the
+  // start of its subsegment before a lane has read it.
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int r = 0; r < 2; r++) begin
-        if (state[r] == RUN && window_ready[r]) begin
-          assert (16'(pointer_position[r][19:4] - hold_word[r]) < 16'h8000)
-            else $error("skim holder past the word of its next bit on ring %0d", r);
+        if (take_checkpoint[r]) begin
+          assert (16'(checkpoint_position[r][19:4] - hold_word[r]) < 16'h8000)
+            else $error("skim holder past the start word of a checkpoint on ring %0d", r);
         end
       end
     end
