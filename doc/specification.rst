@@ -214,10 +214,10 @@ current ``rel_word`` as the new ``rel_word``. With no holder on a ring,
    ``skim_hold_valid[r]``          1      skim context r decodes ring r or
                                           has a checkpoint entry of it
                                           waiting for the index
-   ``skim_hold_word[r]``           16     start word of its current
-                                          subsegment until the index takes
-                                          its entry, then at most the word
-                                          that holds its next bit
+   ``skim_hold_word[r]``           16     start word of its last checkpoint
+                                          until the index takes the entry,
+                                          then at most the word where its
+                                          next checkpoint can start
    ``disp_hold_valid[r]``          1      an undispatched checkpoint of ring r
    ``disp_hold_word[r]``           16     its start word
    ``lane_hold_valid[n][s]``       1      lane n, s = 0 current, 1 waiting
@@ -229,12 +229,44 @@ A subsegment's start word is held without a gap as it passes from the
 skim (until the index takes its checkpoint entry) to the index
 (undispatched), to a lane's waiting slot and to the lane's current work.
 Each unit keeps its holder until the edge on which the next holder reports
-the word. The skim's holder then follows its own read position, which
-frees the ring behind it however long the subsegment is. It stops at the
-word that holds the skim's next bit once the next checkpoint is due,
-because that checkpoint starts there. The bank array counts every valid
-holder, also while ``ring_discard`` is high, since a checkpoint entry can
-still wait for the index then.
+the word. The bank array counts every valid holder, also while
+``ring_discard`` is high, since a checkpoint entry can still wait for the
+index then.
+
+Once the index has taken its entry, the skim's holder follows the
+earliest word where its next checkpoint can start, and stops there once
+that checkpoint is due. It never moves back. Its word is taken from one
+of the two positions below, so it frees the ring behind the skim however
+long the subsegment is and however many fill bytes the skim reads.
+
+.. table:: Skim holder word
+
+   ===========================================  ==============================
+   Skim context                                 Word followed
+   ===========================================  ==============================
+   a symbol in stage B                          the word of the symbol's
+                                                first bit
+   seeking a restart marker, or no clean bit    the word of the restart
+   left at the pointer, or the next symbol      position
+   known to end past the clean bits
+   ===========================================  ==============================
+
+The restart position is where parsing from a clear state (no 0xFF
+pending) gives the clean bytes still to come. It is the read position, or
+the last 0xFF read while a 0xFF is pending, so it moves through a run of
+fill bytes as the bit source reads it. A clean byte's position is its own
+byte, or the 0xFF before it for a stuffed 0xFF, so no fill byte counts as
+part of a data byte.
+
+A symbol issues from a window of 27 clean bits. While fewer are ready, a
+probe looks the symbol up in the context's turn. A symbol whose code and
+value bits fit in the clean bits then issues, and one that does not fit
+ends past them, so no checkpoint can start before the restart position
+until more clean bytes arrive. The lanes probe in the same way, so a lane
+finishes a subsegment that ends in front of a long fill run while the
+next subsegment waits. A reader in front of a fill run therefore never
+holds more than the words of its own clean bytes, and the ring refills
+behind it.
 
 An image is closed when ``ring_end_valid`` and ``ring_discard`` are both
 high on its ring (the skim is done with it), ``disp_done[r]`` says that
@@ -247,7 +279,10 @@ free the ring on it, and ``rel_word`` jumps to ``ring_wr_word``.
 --------------------
 
 A checkpoint is written when the skim reaches the first MCU of each
-subsegment. The entry is the index macro's 64-bit word.
+subsegment. It is taken in the context's turn once the entry register is
+free, without waiting for the symbol's bits. Its position is that of the
+clean byte at the pointer, or the restart position while no clean bit is
+left there. The entry is the index macro's 64-bit word.
 
 .. table:: Checkpoint entry
 
@@ -255,7 +290,8 @@ subsegment. The entry is the index macro's 64-bit word.
    Bits      Field
    ========  ======================================================
    13:0      byte position in the ring (``pos[13:0]``) of the byte
-             holding the subsegment's first bit
+             holding the subsegment's first bit, or of a fill byte in
+             front of it
    16:14     bit within that byte, 0 is the most significant
    17        stuffing state: the byte is a stuffed 0x00 to skip
    61:18     DC predictors of components 0 to 3, 11 bits each
@@ -411,8 +447,8 @@ much setup. Section 9 gives the arrivals as built.
    Memory                        Enable (``ce``)                              Source
    ============================  ===========================================  ====================
    data banks                    ``access_ce`` of the bank                    register
-   skim and lane tables          stage A request of the current context, or   state, window and
-                                 a table write                                checkpoint registers
+   skim and lane tables          stage A request or probe of the current      state, window, probe
+                                 context, or a table write                    and checkpoint registers
    checkpoint index              index write, or a read issued for a ring     pointer registers
    reorder buffer                a read for the egress, or a staged write     store registers
    ============================  ===========================================  ====================
