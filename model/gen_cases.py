@@ -1020,6 +1020,153 @@ def case_bad_layout(summary):
     write_case("bad_layout", streams, summary)
 
 
+FILL_BYTES = 16000
+FILL_LANE_BYTES = 20000
+FILL_LONG_BYTES = 40000
+FILL_SHORT_MCUS = 60
+FILL_NEAR_STARTS = 8
+
+
+def coded_bytes(data):
+    """Index of every coded byte of data without markers, stuffed zeros left out."""
+    indexes = []
+    position = 0
+    while position < len(data):
+        indexes.append(position)
+        position += 2 if data[position] == 0xFF else 1
+    return indexes
+
+
+def block_bit_starts(image, blocks):
+    """First coded bit of each block, and the bit past the last block.
+
+    Only for images without restart markers. Each block's last bit is
+    checked against the byte that the encoder recorded for it.
+    """
+    codes = {key: encode.canonical_codes(*value) for key, value in image.tables.items()}
+    per_mcu = len(image.layout.components)
+    starts = [0]
+    for number, block in enumerate(blocks):
+        component = image.layout.components[number % per_mcu]
+        bits = 0
+        for token in encode.block_tokens(block):
+            table = image.layout.tables[component][token[0]]
+            bits += codes[(token[0], table)][token[1]][1] + token[3]
+        starts.append(starts[-1] + bits)
+
+    coded = coded_bytes(image.data)
+    for number in range(len(blocks)):
+        if coded[(starts[number + 1] - 1) // 8] != image.block_last_byte[number]:
+            raise CrossCheckError("fill_runs: block %d ends in another byte than the encoder's" % number)
+    return starts
+
+
+def stuffed_byte_in(image, starts, block):
+    """Coded index of the first data byte 0xFF whose eight bits all belong
+    to the block, or None."""
+    coded = coded_bytes(image.data)
+    for number, position in enumerate(coded):
+        if (image.data[position] == 0xFF and starts[block] <= 8 * number
+                and 8 * number + 8 <= starts[block + 1]):
+            if image.data[position + 1] != 0x00:
+                raise CrossCheckError("fill_runs: data byte 0xFF without its stuffed 0x00")
+            return number
+    return None
+
+
+def fill_marker_image(rng, count, mcus=4):
+    """One-block MCUs at restart interval 2, fill bytes before RST0."""
+    image = make_image(rng, encode.GRAY, mcus, "medium", restart=2, fill={0: count})
+    run = image.data.find(b"\xff" * count + b"\xff\xd0")
+    if run < 0 or image.data.count(b"\xff\xd0") != 1:
+        raise CrossCheckError("fill_runs: no run of %d fill bytes before RST0" % count)
+    return image
+
+
+def fill_data_image(rng, count, tries=100):
+    """Six grayscale MCUs, fill bytes before a data byte 0xFF of block 1.
+
+    Two coefficients of 1023 in block 1 each code ten one bits.
+    """
+    for _ in range(tries):
+        blocks = encode.synthetic_blocks(rng, encode.GRAY, 6, "medium")
+        blocks[1].ac[0] = 1023
+        blocks[1].ac[1] = 1023
+        image = encode.encode_image(encode.GRAY, blocks)
+        number = stuffed_byte_in(image, block_bit_starts(image, blocks), 1)
+        if number is not None:
+            break
+    else:
+        raise CrossCheckError("fill_runs: no data byte 0xFF inside block 1")
+
+    position = coded_bytes(image.data)[number]
+    image.data = image.data[:position] + b"\xff" * count + image.data[position:]
+    return image
+
+
+def fill_lane_image(rng, count, tries=100):
+    """Short MCUs at checkpoint interval 1, then fill bytes before a data
+    byte 0xFF of a later MCU.
+
+    A DC size of 0 or 1 and an EOB, each on a code of one or two bits,
+    make MCUs of 2 to 4 bits, so that at least eight checkpoints start in
+    the last 4 bytes before the run. The MCU of the 0xFF codes two
+    coefficients of 1023 and is followed by more short MCUs.
+    """
+    def short_blocks(mcus):
+        return [encode.Block(rng.choice((0, 0, 0, 1, -1)), [0] * 63) for _ in range(mcus)]
+
+    target = FILL_SHORT_MCUS
+    for _ in range(tries):
+        blocks = short_blocks(target) + [encode.Block(0, [1023, 1023] + [0] * 61)] + short_blocks(target // 2)
+        image = encode.encode_image(encode.GRAY, blocks)
+        starts = block_bit_starts(image, blocks)
+        number = stuffed_byte_in(image, starts, target)
+        if number is None:
+            continue
+        position = coded_bytes(image.data)[number]
+        near = [mcu for mcu in range(len(blocks)) if number - 4 <= starts[mcu] // 8 < number]
+        if len(near) >= FILL_NEAR_STARTS and b"\xff" not in image.data[:position]:
+            break
+    else:
+        raise CrossCheckError("fill_runs: no short MCUs before a data byte 0xFF")
+
+    sizes = [starts[mcu + 1] - starts[mcu] for mcu in range(len(blocks)) if mcu != target]
+    if max(sizes) > 6:
+        raise CrossCheckError("fill_runs: a short MCU takes %d bits" % max(sizes))
+    image.data = image.data[:position] + b"\xff" * count + image.data[position:]
+    print("  MCUs %d to %d start in the 4 bytes before the run" % (near[0], near[-1]))
+    return image
+
+
+def case_fill_runs(summary):
+    rng = random.Random(1818)
+    streams = [RingStream(0), RingStream(1)]
+    ring0, ring1 = streams
+
+    def send(stream, image, interval, note):
+        stream.image(image, interval=interval, note=note)
+        print("  ring %d: %6d bytes, %s" % (stream.ring, len(image.data), note))
+
+    # Runs before RST0
+    for interval in (1, 2, 3, 255):
+        send(ring0, fill_marker_image(rng, FILL_BYTES), interval,
+             "%d fill bytes before RST0, checkpoint %d" % (FILL_BYTES, interval))
+    send(ring1, fill_marker_image(rng, FILL_BYTES), 1,
+         "%d fill bytes before RST0, checkpoint 1" % FILL_BYTES)
+    send(ring1, fill_marker_image(rng, FILL_LONG_BYTES, mcus=6), 3,
+         "%d fill bytes before RST0, checkpoint 3" % FILL_LONG_BYTES)
+    send(ring1, fill_marker_image(rng, FILL_BYTES), 255,
+         "%d fill bytes before RST0, checkpoint 255" % FILL_BYTES)
+
+    # Runs before a data byte 0xFF
+    send(ring0, fill_data_image(rng, FILL_BYTES), 255,
+         "%d fill bytes before a data byte 0xFF in block 1, checkpoint 255" % FILL_BYTES)
+    send(ring0, fill_lane_image(rng, FILL_LANE_BYTES), 1,
+         "%d fill bytes before a data byte 0xFF after short MCUs, checkpoint 1" % FILL_LANE_BYTES)
+    write_case("fill_runs", streams, summary)
+
+
 # -----------------------------------------------------------------------------
 # README
 # -----------------------------------------------------------------------------
@@ -1166,6 +1313,17 @@ it serves.
                         disagreeing with the count, each with 40 bytes of DATA in
                         one final packet, so every block is an error block of
                         component 0
+   ``fill_runs``        runs of fill bytes longer than a ring's free space, one       none
+                        grayscale image each. Four one-block MCUs at restart
+                        interval 2 with 16,000 fill bytes before RST0, at
+                        checkpoint intervals 1, 2, 3 and 255 on ring 0, and 1
+                        and 255 on ring 1. Six such MCUs with 40,000 fill bytes
+                        before RST0 at checkpoint 3 on ring 1. On ring 0, 16,000
+                        fill bytes before a data byte 0xFF inside block 1 (no
+                        restart interval, checkpoint 255), and 20,000 before a
+                        data byte 0xFF after MCUs of 2 to 4 bits at checkpoint
+                        1, so that at least eight checkpoints start in the 4
+                        bytes before the run
    ===================  ============================================================  ========
 
 The cases for the surplus data and for the wrong marker inside a
@@ -1286,6 +1444,7 @@ CASE_FUNCTIONS = [
     ("room_layout", case_room_layout),
     ("error_starts", case_error_starts),
     ("bad_layout", case_bad_layout),
+    ("fill_runs", case_fill_runs),
 ]
 
 
