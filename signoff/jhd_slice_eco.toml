@@ -157,10 +157,10 @@ output_ns = [0.0, 0.445]
 # Bench runs beyond the twelve of design.json
 # ------------------------------------------------------------------------------
 
-# The bench allows twelve runs, so the five port-fault runs join the
-# mutants and coverage checks here. make sim runs all seventeen.
+# The bench allows twelve runs, so the six port-fault runs join the
+# mutants and coverage checks here. make sim runs all eighteen.
 [[extra_bench]]
 top      = "jhd_slice_tb"
 files    = ["tb/jhd_slice_tb.sv"]
 plusargs = ["+test=long_subsegment", "+test=long_intervals", "+test=room_layout +ready_pct=5",
-            "+test=error_starts", "+test=bad_layout"]
+            "+test=error_starts", "+test=bad_layout", "+test=fill_runs"]
