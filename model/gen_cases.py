@@ -1025,6 +1025,8 @@ FILL_LANE_BYTES = 20000
 FILL_LONG_BYTES = 40000
 FILL_SHORT_MCUS = 60
 FILL_NEAR_STARTS = 8
+FILL_CLUSTER_LEADS = ((63, 67, 71), (75, 79, 83))
+FILL_CLUSTER_STARTS = 16
 
 
 def coded_bytes(data):
@@ -1139,6 +1141,34 @@ def fill_lane_image(rng, count, tries=100):
     return image
 
 
+def fill_cluster_image(count, lead, after=8):
+    """Two-bit MCUs at checkpoint interval 1, then fill bytes before a data
+    byte 0xFF that starts two bits into the next MCU.
+
+    A DC of 0 and an EOB each take a one-bit code. The MCU of the 0xFF has
+    a DC difference of 1023, a two-bit code and ten one bits, so a lead of
+    3 modulo 4 MCUs puts the first eight ones on a byte boundary and 13
+    checkpoints start in the 27 bits before the run. Leads 4 MCUs apart
+    shift the cluster by one place in a round robin of three lanes.
+    """
+    blocks = [encode.Block(0, [0] * 63) for _ in range(lead)]
+    blocks += [encode.Block(1023, [0] * 63)]
+    blocks += [encode.Block(0, [0] * 63) for _ in range(after)]
+    image = encode.encode_image(encode.GRAY, blocks)
+    starts = block_bit_starts(image, blocks)
+    number = stuffed_byte_in(image, starts, lead)
+    if number is None or 8 * number - starts[lead] != 2:
+        raise CrossCheckError("fill_runs: no data byte 0xFF two bits into MCU %d" % lead)
+
+    near = [mcu for mcu in range(len(blocks)) if number - 4 <= starts[mcu] // 8 < number]
+    if len(near) < FILL_CLUSTER_STARTS:
+        raise CrossCheckError("fill_runs: %d checkpoints in the 4 bytes before the run" % len(near))
+    position = coded_bytes(image.data)[number]
+    image.data = image.data[:position] + b"\xff" * count + image.data[position:]
+    print("  MCUs %d to %d start in the 4 bytes before the run" % (near[0], near[-1]))
+    return image
+
+
 def case_fill_runs(summary):
     rng = random.Random(1818)
     streams = [RingStream(0), RingStream(1)]
@@ -1164,6 +1194,12 @@ def case_fill_runs(summary):
          "%d fill bytes before a data byte 0xFF in block 1, checkpoint 255" % FILL_BYTES)
     send(ring0, fill_lane_image(rng, FILL_LANE_BYTES), 1,
          "%d fill bytes before a data byte 0xFF after short MCUs, checkpoint 1" % FILL_LANE_BYTES)
+
+    # Checkpoint clusters in front of a run, on both rings
+    for stream, leads in zip(streams, FILL_CLUSTER_LEADS):
+        for lead in leads:
+            send(stream, fill_cluster_image(FILL_LANE_BYTES, lead), 1,
+                 "%d fill bytes after %d two-bit MCUs, checkpoint 1" % (FILL_LANE_BYTES, lead))
     write_case("fill_runs", streams, summary)
 
 
@@ -1323,7 +1359,13 @@ it serves.
                         restart interval, checkpoint 255), and 20,000 before a
                         data byte 0xFF after MCUs of 2 to 4 bits at checkpoint
                         1, so that at least eight checkpoints start in the 4
-                        bytes before the run
+                        bytes before the run. Last, three images a ring of
+                        two-bit MCUs at checkpoint 1, with 20,000 fill bytes
+                        before a data byte 0xFF two bits into MCU 63, 67 and
+                        71 (ring 0) or 75, 79 and 83 (ring 1), so that 13
+                        checkpoints start in the 27 bits before the run. A
+                        lane that waited there for a full window would lock
+                        the ring once its waiting slot took another of them
    ===================  ============================================================  ========
 
 The cases for the surplus data and for the wrong marker inside a
