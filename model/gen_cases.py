@@ -1413,48 +1413,59 @@ give, so they stay listed as survivors.
 
 .. table:: Survivors
 
-   ==========================  ===========  ====================================================
-   Change                      Case         Result
-   ==========================  ===========  ====================================================
-   skim code registers of      ``layouts``  Fails on the first long-code image of ring 1, whose
-   ring 1, DC table 0, bit 6                9-bit DC codes then index a symbol 64 places away.
+   ==========================  =============  ====================================================
+   Change                      Case           Result
+   ==========================  =============  ====================================================
+   skim code registers of      ``layouts``    Fails on the first long-code image of ring 1, whose
+   ring 1, DC table 0, bit 6                  9-bit DC codes then index a symbol 64 places away.
    of the 9-bit offset
    inverted
-   dispatch position rebuild   ``errors``   Fails past 256 KB on ring 1. The lanes start 256 KB
-   of ring 1 loses bit 18                   early, miss the end of the image's data and decode
-                                            past it where an error block is expected.
-   clock of one lane           none         The register is written only while its block
-   coefficient register                     register is not full and read only while it is full,
-   inverted                                 so a write half a cycle early changes no port.
-   bank 1 round robin never    none         Only the order of bank accesses changes, which the
-   advances                                 interface leaves free. A reader that bank 1 has
-                                            served asks next for another bank, so no requester
-                                            waited more than two cycles for a bank with or
-                                            without the change, far from the 64 cycles that
-                                            ``s_axis_tready`` may stay low (run record
-                                            mutants-6).
-   second transfer stage hold  none         The flag keeps its start value. Started at 1 it
-   flag never loaded                        holds an error subsegment's word one cycle more,
-                                            started at 0 it holds none, and both give the same
-                                            port signals in every cycle of every run, with both
-                                            rings full in ``index_full`` too, because the
-                                            lane's own holder is already in place.
-   reset interval of ring 0    ``stall``    Fails the held-block check. The first image's
-   is 3 instead of 2                        subsegments grow to 18 blocks, more than a lane
-                                            holds, so the egress stops after 13 of the 36
-                                            blocks that must leave back to back once the
-                                            start stall ends. The output is unchanged.
-   over-fill check at code     none         An over-fill at length 5 always over-fills length 6,
-   length 5 removed                         whose check still marks the table bad.
-   ==========================  ===========  ====================================================
+   dispatch position rebuild   ``errors``     Fails past 256 KB on ring 1. The lanes start 256 KB
+   of ring 1 loses bit 18                     early, miss the end of the image's data and decode
+                                              past it where an error block is expected.
+   clock of one lane           none           The register is written only while its block
+   coefficient register                       register is not full and read only while it is full,
+   inverted                                   so a write half a cycle early changes no port.
+   bank 1 round robin never    none           Only the order of bank accesses changes, which the
+   advances                                   interface leaves free. A reader that bank 1 has
+                                              served asks next for another bank, so no requester
+                                              waited more than two cycles for a bank with or
+                                              without the change, far from the 64 cycles that
+                                              ``s_axis_tready`` may stay low (run record
+                                              mutants-6).
+   second transfer stage hold  none           The flag keeps its start value. Started at 1 it
+   flag never loaded                          holds an error subsegment's word one cycle more,
+                                              started at 0 it holds none, and both give the same
+                                              port signals in every cycle of every run, with both
+                                              rings full in ``index_full`` too, because the
+                                              lane's own holder is already in place.
+   reset interval of ring 0    ``stall``      Fails the held-block check. The first image's
+   is 3 instead of 2                          subsegments grow to 18 blocks, more than a lane
+                                              holds, so the egress stops after 13 of the 36
+                                              blocks that must leave back to back once the
+                                              start stall ends. The output is unchanged.
+   over-fill check at code     none           An over-fill at length 5 always over-fills length 6,
+   length 5 removed                           whose check still marks the table bad.
+   lane 1 probe never fits     ``fill_runs``  Locks the ring in a two-bit cluster. Lane 1 waits for
+                                              a full window on a subsegment that ends before the
+                                              fill run, while its waiting slot holds a later start
+                                              before the run, so the ring cannot refill.
+   ==========================  =============  ====================================================
 
 Three survivors of the control draw are left for the same reasons. The
 build total of the table builder may count on after a build, but the next
 build start clears it before it is read. The dispatch holder taken with a
 new checkpoint may be missing, or carry a wrong position, for the few
-cycles before the index head reports the word, but the skim still holds
-that word as the start of its current subsegment, and the lanes hold
-older words.
+cycles before the index head reports the word. The skim's holder can
+leave that word as soon as the index takes the entry, so in those cycles
+only the lanes' holders of older words and the release pointer's step of
+one word a cycle keep it. The writer could overwrite it only with the
+ring full in those cycles, which no run shows, so this one stays a
+weakness of the bench. The skim holder's own check that no checkpoint is
+due, taken out, changes nothing at all: a due checkpoint is taken in its
+context's next turn unless the entry register is busy, which stops the
+holder too, and in the one cycle before that turn the holder can move
+only to the restart position, at or before the checkpoint's start.
 """
 
 
