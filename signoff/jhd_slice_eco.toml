@@ -26,12 +26,12 @@ gds   = "$flow/results/asap7/jhd_slice/eco/6_final.gds"
 start  = "$flow/results/asap7/jhd_slice/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 
-# At most 3% of the start layout's 113,274 standard cells added or resized,
+# At most 3% of the start layout's 114,684 standard cells added or resized,
 # counted as the sign-off counts them, taps, fill and memories aside
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_resized"
-max    = 3398
+max    = 3440
 
 # The sign-off holds the second stepping to its own hold uncertainty through
 # the clock entries below, which tighten the locked ones. The 100 ps
