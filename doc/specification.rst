@@ -717,20 +717,20 @@ once more, over the wires that lead to those buffers too. Setup is
 repaired to a 15 ps margin, which also stops hold repair from padding a
 path beyond that setup slack.
 
-In run full-pass-11 the clock tree report gave the nominal insertion delays
-below. The port registers lie within 22.9 ps of the mean arrival of all
-registers at SS, the memory clock pins within 26.3 ps, the worst
-clock-pin slew at TT is 33.3 ps, and no clock net reaches 90 ps at SS
-(worst 86.9 ps).
+In run full-pass-12 the clock tree report gave the nominal insertion delays
+below. The port registers lie within 13.5 ps of the mean arrival of all
+registers at SS, the memory clock pins within 37.8 ps, the worst
+clock-pin slew at TT is 28.4 ps, and no clock net reaches 90 ps at SS
+(worst 89.3 ps).
 
-.. table:: Clock insertion delay at SS (run full-pass-11)
+.. table:: Clock insertion delay at SS (run full-pass-12)
 
    ==============  ======  ==============================
    Sinks           Count   Least / mean / most (ps)
    ==============  ======  ==============================
-   registers       28,843  365.1 / 388.1 / 419.7
-   port registers  412     365.3 / 383.7 / 395.1
-   memories        16      390.1 / 403.0 / 414.4
+   registers       29,138  404.5 / 424.7 / 458.6
+   port registers  412     411.2 / 420.7 / 431.7
+   memories        16      425.7 / 440.8 / 462.5
    ==============  ======  ==============================
 
 In release 1.1 the registers spread from 378.8 to 488.3 ps at SS. The
@@ -743,8 +743,9 @@ in these groups, and their late capture clock cost about a quarter of the
 hold buffers that could be traced to an endpoint (run scan-leaf-1). With
 the region sized from its cells (section 8.2) these groups are compact,
 and the latest register arrived at 425.4 ps in run full-pass-8, so the
-tree's settings were left as they were. In run full-pass-11 it arrives at
-419.7 ps.
+tree's settings were left as they were. In run full-pass-12 the latest
+register, one behind a clock gate, arrives at 458.6 ps, 33.9 ps after the
+mean.
 
 9.1 Scan chains
 ---------------
@@ -808,21 +809,21 @@ the sign-off keeps at least 5 ps.
 
 The result is given below.
 
-.. table:: Hold repair and its result (release 1.1 against run full-pass-11)
+.. table:: Hold repair and its result (release 1.1 against run full-pass-12)
 
    =================================  ============  ============
-   Figure                             Release 1.1   full-pass-11
+   Figure                             Release 1.1   full-pass-12
    =================================  ============  ============
    repair margin, first stepping      15 ps         10 ps
    repair margin, late change         5 ps          8 ps
-   scan hops that change clock leaf   22,824        1,554
-   hold buffers, first stepping       16,877        3,241
-   share of cell area, first          6.75%         1.44%
-   hold buffers, second stepping      16,877        3,253
-   share of cell area, second         6.75%         1.44%
-   hold slack at FF, first            +9.3 ps       +11.2 ps
-   hold slack at FF, second           +3.1 ps       +7.1 ps
-   cells added by the late change     86            12
+   scan hops that change clock leaf   22,824        1,665
+   hold buffers, first stepping       16,877        2,881
+   share of cell area, first          6.75%         1.25%
+   hold buffers, second stepping      16,877        2,898
+   share of cell area, second         6.75%         1.25%
+   hold slack at FF, first            +9.3 ps       +11.0 ps
+   hold slack at FF, second           +3.1 ps       +7.3 ps
+   cells added by the late change     86            39
    =================================  ============  ============
 
 10. Late change
@@ -863,36 +864,34 @@ are as follows.
 
 The first stepping pays no hold margin in advance for the second, so the
 late change takes on every endpoint that it reads under 13 ps over the
-first stepping's 5 ps uncertainty. In run full-pass-11 it added 12 cells,
-0.01% of the start's instances, well within the 3% that the goal allows.
+first stepping's 5 ps uncertainty. In run full-pass-12 it added 39 cells,
+0.03% of the start's instances, well within the 3% that the goal allows.
 
 The routed netlist is proved equivalent to the RTL, and the second
 stepping has its own sign-off configuration, ``signoff/jhd_slice_eco.toml``,
 with the same limits, a frozen table that compares the layout with the
 start (ports, pins and their order, outline, logic, clock tree and the
-placement of every start cell), and a goal of at most 3,398 cells added or
-resized. The goal is 3% of the standard cells of the start layout, counted
-as the sign-off counts them (taps, fill and memories aside), and was last
-set from the 113,274 cells of run full-pass-9, before the mends of release
-1.3; before that it stood at 3,816, from release 1.0's 127,211. Release
-1.3's first stepping has 112,999 cells, whose 3% is 3,389. The goal was
-not set again from that count, which would change no verdict, since the
-late change added 12 cells.
+placement of every start cell), and a goal of at most 3,440 cells added or
+resized. The goal is 3% of the 114,684 standard cells of release 1.4's
+first stepping (run full-pass-12), counted as the sign-off counts them
+(taps, fill and memories aside). Before that it stood at 3,398, from the
+113,274 cells of run full-pass-9, and before that at 3,816, from release
+1.0's 127,211.
 
-.. table:: Second stepping against the first (run full-pass-11)
+.. table:: Second stepping against the first (run full-pass-12)
 
    =============================  =============  =============  ============
    Figure                         First          Second         Limit
    =============================  =============  =============  ============
    Hold uncertainty               5 ps           10 ps          --
-   Setup slack, SS                +70.8 ps       +70.8 ps       0
-   Hold slack, FF                 +11.2 ps       +7.1 ps        0
-   Worst pin transition, SS       93.6 ps        93.6 ps        140 / 100 ps
-   Worst clock-net pin, SS        86.9 ps        86.9 ps        100 ps
-   Cells added                    --             12             3,398
+   Setup slack, SS                +33.0 ps       +33.0 ps       0
+   Hold slack, FF                 +11.0 ps       +7.3 ps        0
+   Worst pin transition, SS       103.7 ps       95.5 ps        140 / 100 ps
+   Worst clock-net pin, SS        89.3 ps        89.3 ps        100 ps
+   Cells added                    --             39             3,440
    Cells moved or resized         --             0              --
-   Hold buffers, share of area    1.44%          1.44%          10%
-   Power at TT, workload          56.99 mW       56.99 mW       --
+   Hold buffers, share of area    1.25%          1.25%          10%
+   Power at TT, workload          57.69 mW       57.69 mW       --
    =============================  =============  =============  ============
 
 The first stepping's clock tree is built under the 100 ps limit (section
