@@ -10,7 +10,7 @@ Each run that decided something has a record in this folder, named by its
 date and run name. ``signoff.csv`` is generated: ``signoff run
 signoff/jhd_slice.toml --record`` writes the main figures of a whole
 sign-off run there, and later runs must stay within 2% of them. It was
-last written by run full-pass-11 (commit ecfa981). The table
+last written by run full-pass-12 (commit 795df2b). The table
 below gives the stage each run reached and its main figures. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) unless a record says otherwise;
 a dash means the stage did not produce the figure.
@@ -91,6 +91,9 @@ a dash means the stage did not produce the figure.
    outline-fix-1    6a4ec86  GDS, outline, slack      +70.8     0         +11.2  65        --   --
    full-pass-11     ecfa981  GDS, SIGNOFF PASS x3     +70.8     0         +7.1   65        0    18,777
    full-pass-11     ecfa981  grade, SIGNOFF PASS      +29.5     0         +9.7   165       0    19,844
+   fill-runs-1      a4ffb0a  bench, 18 runs; slack    +33.0     0         +11.0  --        --   --
+   full-pass-12     795df2b  GDS, SIGNOFF PASS x3     +33.0     0         +7.3   65        0    19,065
+   full-pass-12     795df2b  grade, SIGNOFF PASS      +35.9     0         +9.5   163       0    20,101
    ===============  =======  =======================  ========  ========  =====  ========  ===  ==========
 
 Placement slack is after the extra repair stage with ideal clocks; after
@@ -208,3 +211,10 @@ stepping's setup, the second stepping's hold and the first stepping's
 overflow and area; its second row is the grade.
 On its layouts and the record of commit 1c14c8d, all three configurations
 also give SIGNOFF PASS under the sign-off's release bars (its record).
+
+Run fill-runs-1's bench figures are of commit a4ffb0a's RTL with the bench
+of commit dbe5fbb. Its slack and hold are those of its trial layout of the
+first stepping, which run full-pass-12 repeated exactly. Run full-pass-12
+is the recording run of release 1.4 on a clean clone of commit 795df2b,
+with the hand-off, the views' read-back and the routed equivalence proofs
+in the same checkout. Its rows read as run full-pass-11's do.
