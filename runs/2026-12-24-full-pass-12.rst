@@ -96,8 +96,8 @@ The figures that came out more than 2% worse, and their causes:
 - Worst signal transition at SS, 93.6 to 103.7 ps on the first stepping
   (``hold42987/Y``, a hold buffer, limit 140 ps). Two signal nets of the
   first stepping lie between 100 and 140 ps at SS, and the late change
-  brings them under 100 ps, so its 39 cells against release 1.3's 12 come
-  from these and from hold. The second stepping's worst is 95.5 ps
+  brings them under 100 ps. Of its 39 cells against release 1.3's 12, 22
+  are slew buffers and 17 hold buffers (its log). The second stepping's worst is 95.5 ps
   (``rebuffer7215/A``, limit 100 ps).
 - Worst clock net at SS, 86.9 to 89.3 ps
   (``clknet_2_0__f_g_lane_0__u_lane_u_code__0008_``, a BUFx10 with eight
@@ -210,8 +210,11 @@ full-pass-11, and every group keeps a positive slack with its stepping's
 hold uncertainty. The worst
 ingress input now runs from ``s_axis_tdata[102]`` to its capture register
 and the worst scan input from ``scan_in[0]`` to the first flop of chain 0.
-Both depend on that register's clock arrival against the mean, which the
-new tree changed. The paths were not traced further.
+In the report's worst ``scan_in`` path the capture register's clock
+arrives at 268.5 ps at FF, 35 ps after the mean arrival from which the
+input budget counts, where in run full-pass-11 the ingress capture
+registers were the earliest port registers. Why their clock leaves moved
+was not traced.
 
 The power by cell class (``make power-classes``) of the first stepping and
 the grade sums to the sign-off's total in each (57.691 and 64.471 mW).
