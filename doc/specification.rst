@@ -68,8 +68,8 @@ every lane keep the code registers of all eight tables (2,112 flip-flops
 each) and a lane holds two 64 x 16 block registers. A lane is about 14,600
 cells. Three lanes come nearest the planned size and stay under the
 specification's ceiling of 96,000 cells, and the workload still decodes
-966 symbols per 1000 cycles against the limit of 950 (run records
-synth-lanes4 and bench-lanes3). The plan's size is corrected here rather
+more than the limit of 950 symbols per 1000 cycles (966 in run records
+synth-lanes4 and bench-lanes3, 972 in release 1.4, run full-pass-12). The plan's size is corrected here rather
 than cut. The reorder buffer gives each lane 10 of its 32 block slots.
 
 3. Positions and numbers
